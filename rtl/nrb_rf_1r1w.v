@@ -1,0 +1,25 @@
+// One-read one-write register file wrapper for an engine's working copy.
+module nrb_rf_1r1w (
+    input         clk,
+    input         ren,
+    input  [6:0]  raddr,
+    output [63:0] rdata,
+    input         wen,
+    input  [6:0]  waddr,
+    input  [63:0] wdata
+);
+
+    // Both ports run on the core clock and every write covers the whole word.
+    fakeregfile_128x64 u_mem (
+        .rclk      (clk),
+        .ren_in    (ren),
+        .raddr_in  (raddr),
+        .rdata_out (rdata),
+        .wclk      (clk),
+        .wen_in    (wen),
+        .waddr_in  (waddr),
+        .wdata_in  (wdata),
+        .wmask_in  ({64{1'b1}})
+    );
+
+endmodule
