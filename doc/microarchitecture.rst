@@ -17,13 +17,21 @@ taken through an inverter after the count register and then a clock mux
 high. Both divided clocks therefore rise on the core edge at which
 ``phase`` becomes 0, and div2 rises again when it becomes 2.
 
-Every divided register is clocked by the divided clock itself. Core-side
+All logic of a level runs on the core clock, apart from the port
+registers on div2 and div4 and, at the top, the arbiter, framer, upstream
+port and the div2 side of the APB crossings. Every divided register is
+clocked by the divided clock itself. Core-side
 logic that talks to div2 or div4 registers uses ``phase`` to know where it
-stands: a value launched by a core register on the edge at which ``phase``
-becomes 0 or 2 is stable for a whole div2 cycle, and one launched when it
-becomes 0 is stable for a whole div4 cycle. Such crossings are timed as
-ordinary single-cycle paths between the synchronous clocks, with no
-exception.
+stands. A core register that a divided register reads may change only on
+a core edge at which that divided clock does not rise: for div2 the edges
+at which ``phase`` becomes 1 or 3, for div4 those at which it becomes 1, 2
+or 3. Its value is then stable across the divided edge in silicon and in
+zero-delay simulation alike, where a clock made from a register output
+rises one evaluation step after the core registers have updated. In the
+other direction a core register may read a divided register on any core
+edge; it sees the value launched at the previous divided edge. Such
+crossings are timed as ordinary single-cycle paths between the synchronous
+clocks, with no exception.
 
 ==================  ==============================================
 ``phase`` now       meaning for the core cycle that has just begun
@@ -55,7 +63,9 @@ Receive path
   The rx port registers sample ``rx_valid``, ``rx_sof``, ``rx_tag`` and
   ``rx_data`` on div2. ``u_rx`` counts beats, applies the drop rules of the
   specification with ``u_bufctl`` (tag lookup, lost and short codewords),
-  and packs two beats into a 64-bit word. A completed word is written into
+  and packs two beats into a 64-bit word. All of this runs on the core
+  clock: a beat held in the div2 port registers is taken once, in the core
+  cycle in which ``phase`` is 0 or 2. A completed word is written into
   the codeword's buffer in the core cycle in which ``phase`` is 1 after
   the div2 edge that completed it (the *write slot*). At most one word is
   written every four core cycles. ``u_bufctl`` keeps, for the buffer being
@@ -194,9 +204,10 @@ u_apb         pclk, div2   registers, configuration and status crossings,
 
 Staging
   The link input registers take every beat with ``lnk_valid`` high; it is
-  written into the staging buffer in the core cycle in which ``phase`` is
-  1. The arbiter's read uses the core cycle in which ``phase`` is 3, and its
-  data is registered on the next div2 edge. ``lnk_ready`` is an early stop:
+  written into the staging buffer in a core cycle in which ``phase`` is
+  odd. The arbiter's read uses a core cycle in which ``phase`` is even, so
+  that the macro's output changes on a core edge at which div2 does not
+  rise, and its data is registered on the next div2 edge. ``lnk_ready`` is an early stop:
   it is low while fewer than 8 entries are free, counting beats that may
   still be in flight.
 

@@ -1,0 +1,156 @@
+Design review of the plan
+=========================
+
+The plan was reviewed twice before design work, by readers who had no
+part in it and got only the requirements and the plan. Each row is a
+fault that they showed with a concrete case, the fix that went into the
+specification, and the test or run that covers it. Run names are the
+testbench's ``+test=`` values; scripts are under ``scripts/`` and
+``constraints/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A buffer is held from its first beat to decode end. Mixes that
+       average 12 iterations (8 and 16 alternating, one failure in 20)
+       gave 1,042 to 1,200 cycles per codeword.
+     - serious
+     - The load runs in the last third of reception, a buffer is freed
+       when its decode succeeds, the oldest codeword goes to the first
+       free engine, and the specification states the rate condition.
+     - ``workload`` (FIGURE channel_interval_cycles against the goal of
+       1,024), ``failures`` (rate reported), ``model/throughput.py``
+   * - DR-2
+     - Engines taken in turn line up with the die rotation, so engine 0
+       always gets dies 0 and 2 (1,412 cycles per codeword at 20 and 4
+       iterations).
+     - serious
+     - First free engine takes the oldest waiting codeword.
+     - ``diemix``
+   * - DR-3
+     - Neighbours' dividers are not told our phase, so an upstream beat
+       can be due 211 ps before it leaves.
+     - serious
+     - Phase outputs ``chc_phase`` and ``up_phase``.
+     - Divider-phase checks after every reset in every run, port timing
+       in ``func``
+   * - DR-4
+     - An up-counter gives div4 rising on div2's falling edge, which the
+       timer sees as twice the real time.
+     - serious
+     - div2 and div4 are decoded to rise on the same core edge and the
+       generated clocks are declared to match.
+     - Divider-phase checks, ``constraints/check_clock_edges.tcl``
+   * - DR-5
+     - Dividers held through reset froze ``up_valid`` high, and the
+       neighbour took the same beat again and again.
+     - serious
+     - The dividers run through reset and restart together in a short
+       window after ``rst_n`` rises. The minimum reset length is stated.
+     - ``reset_core`` (reset mid-frame with ``up_ready`` high)
+   * - DR-6
+     - A reset at beat 200 of 512 made ``rx`` count the rest as a new
+       codeword, so every later codeword split across two buffers.
+     - serious
+     - First-beat and first-byte flags, drop rules and counters, PHYs
+       reset with ``rst_n``.
+     - ``drops``, ``reset_core``
+   * - DR-7
+     - Registered ``scan_en`` and ``scan_mode`` sat in the chains and
+       corrupted every shift.
+     - serious
+     - Test pins are exempt from the registered-port rule and kept out
+       of chains.
+     - Scan shift simulation of every chain of every level
+   * - DR-8
+     - Stage 2 of the syndrome loop was 13 cells deep (728 ps in RVT).
+     - serious
+     - The first two levels of the count move into stage 1.
+     - Placed timing of both stages at SS (``runs/``)
+   * - DR-9
+     - A 140 um partition fitted only the synthesized netlist. Scan and
+       routing growth took it to 68 to 75 %.
+     - serious
+     - 62 % is the routed utilization and the outline is sized for it.
+     - ``scripts/check_floorplan.tcl`` on the routed partition
+   * - DR-10
+     - Closing the 115 ps between the core and divided insertion
+       targets on the core side alone gave 95 ps of core skew.
+     - serious
+     - Core crossing flops at the late edge of the core window, divided
+       crossing flops at the early edge of theirs.
+     - Clock script (insertion, skew and crossing spread at SS)
+   * - DR-11
+     - The framer needs header fields that only the partition knows.
+     - minor
+     - A descriptor beat ahead of the payload on the link.
+     - Every frame's header compared with the model in every run
+   * - DR-12
+     - An insertion split of 400 + 250 ps does not fit the partition's
+       own tree.
+     - minor
+     - Split 350 + 300 ps.
+     - Clock script's insertion figures
+   * - DR-13
+     - The IR-drop split gave the partition the larger share, but the
+       top's path from the bumps dominates.
+     - minor
+     - 0.5 % in the partition and 2.0 % at the top.
+     - Sign-off IR check at each level
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - A codeword lost without its first beat let the next codeword take
+       its reservation, so it went upstream with the wrong die and
+       sequence number, and three losses hung the channel.
+     - serious
+     - The PHY returns the low two sequence bits with the first beat
+       (``rx_tag``). A first beat retires older waiting reservations as
+       lost, a short codeword frees its own buffer, and a timeout
+       retires a reservation that never gets data.
+     - ``drops`` (missing first beat, wrong tag, missing codeword, three
+       drops in a row)
+   * - R2-2
+     - A registered ``lnk_ready`` used as a beat handshake lost one beat
+       and repeated another under a valid CRC.
+     - serious
+     - ``lnk_ready`` is an early stop. The top takes every valid beat
+       and lowers ``lnk_ready`` while fewer than eight staging entries
+       are free.
+     - ``backpressure`` (every frame compared whole)
+   * - R2-3
+     - At 14 iterations an engine needs 2,149 cycles against 2,048 for
+       two engines, so the order 14, 10, 14 misses the rate.
+     - serious
+     - Engine occupancy is part of the rate condition, derived from the
+       cycle model.
+     - ``worstorder``, ``model/throughput.py``
+   * - R2-4
+     - Restarting the dividers at the start of reset froze ``up_valid``
+       and then dropped it out of phase with the neighbour.
+     - serious
+     - The core reset is asserted first with the dividers running in
+       their old phase. ``div_run`` drops only after ``rst_n`` rises,
+       inside the internal reset sequence.
+     - ``reset_core`` (neighbour on its own divider)
