@@ -1,0 +1,119 @@
+# CLOCKS
+set core_period 709.22
+set apb_period 10000
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name pclk -period $apb_period [get_ports pclk]
+
+# The divided clocks are declared on the inverters behind the count register,
+# because the tree builder fails on a clock that starts at a register output.
+create_generated_clock -name div2_clk -source [get_ports core_clk] -divide_by 2 [get_pins u_clkgen/u_divider/u_div2_inv/Y]
+create_generated_clock -name div4_clk -source [get_ports core_clk] -divide_by 4 [get_pins u_clkgen/u_divider/u_div4_inv/Y]
+
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -setup 40 [get_clocks div2_clk]
+set_clock_uncertainty -setup 70 [get_clocks div4_clk]
+set_clock_uncertainty -setup 70 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# MODE
+set_case_analysis 0 [get_ports scan_mode]    ;# functional mode: root muxes pass core_clk and pclk, dividers run
+set_case_analysis 0 [get_ports scan_en]      ;# functional mode: chains do not shift
+
+# PORT ELECTRICAL
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The staging memories have a typical view only, so they carry twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+
+# core_clk: phase outputs
+set core [at_mean_arrival core_clk]
+set phase_budget [expr {0.40 * $core_period}]
+set up_phase_budget [expr {0.65 * $core_period}]
+set_output_delay {*}$core -max $phase_budget [get_ports ch*_phase*]
+set_output_delay {*}$core -min 0 [get_ports ch*_phase*]
+set_output_delay {*}$core -max $up_phase_budget [get_ports up_phase]
+set_output_delay {*}$core -min 0 [get_ports up_phase]
+
+# div2_clk: channel receive lanes and the upstream port
+set div2 [at_mean_arrival div2_clk]
+set rx_budget [expr {0.40 * 2 * $core_period}]
+set up_budget [expr {0.65 * 2 * $core_period}]
+set rx_in [get_ports ch*_rx_*]
+set up_in [get_ports up_ready]
+set up_out [get_ports {up_data* up_chan* up_sof up_eof up_valid}]
+set_input_delay {*}$div2 -max $rx_budget $rx_in
+set_input_delay {*}$div2 -min 0 $rx_in
+set_input_delay {*}$div2 -max $up_budget $up_in
+set_input_delay {*}$div2 -min 0 $up_in
+set_output_delay {*}$div2 -max $up_budget $up_out
+set_output_delay {*}$div2 -min 0 $up_out
+
+# div4_clk: command lanes
+set div4 [at_mean_arrival div4_clk]
+set cmd_budget [expr {0.45 * 4 * $core_period}]
+set cmd_out [get_ports ch*_cmd_*]
+set_output_delay {*}$div4 -max $cmd_budget $cmd_out
+set_output_delay {*}$div4 -min 0 $cmd_out
+
+# pclk: APB
+set apb [at_mean_arrival pclk]
+set apb_budget [expr {0.50 * $apb_period}]
+set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_out [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]
+set_input_delay {*}$apb -max $apb_budget $apb_in
+set_input_delay {*}$apb -min 0 $apb_in
+set_output_delay {*}$apb -max $apb_budget $apb_out
+set_output_delay {*}$apb -min 0 $apb_out
+
+# Scan pins carry no data in this mode. They are timed on core_clk at half
+# its period so that no port is left unconstrained.
+set scan_budget [expr {0.50 * $core_period}]
+set scan_in [get_ports scan_in*]
+set scan_out [get_ports scan_out*]
+set_input_delay {*}$core -max $scan_budget $scan_in
+set_input_delay {*}$core -min 0 $scan_in
+set_output_delay {*}$core -max $scan_budget $scan_out
+set_output_delay {*}$core -min 0 $scan_out
+
+# RESET INPUTS
+# rst_n and presetn assert asynchronously and are released through two-flop
+# reset synchronizers at the west end. Each is bounded to one period of its
+# own clock from the pin and has no removal check.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]    ;# core reset into its synchronizer
+set_false_path -hold -from [get_ports rst_n]                                ;# asynchronous assertion, no removal check
+set_max_delay $apb_period -ignore_clock_latency -from [get_ports presetn]   ;# APB reset into its synchronizer
+set_false_path -hold -from [get_ports presetn]                              ;# asynchronous assertion, no removal check
+
+# APB CROSSINGS
+# pclk and div2_clk are asynchronous, and every path between them belongs to
+# a toggle handshake. The request and acknowledge go into the first stage of
+# an nrb_sync. The held word stays still until the synchronized request has
+# passed both stages, so it only needs to arrive within the same bound. All
+# are held to one div2 period. The scan inputs of these flops stay timed.
+set crossing_bound [expr {2 * $core_period}]
+
+set handshake_launch [get_cells {u_apb/u_*_xfer/request* u_apb/u_*_xfer/acknowledge*}]
+set handshake_first [get_pins u_apb/u_*_xfer/u_*_sync/stage1*/D]
+set_max_delay $crossing_bound -ignore_clock_latency -from $handshake_launch -to $handshake_first    ;# request and acknowledge
+set_false_path -hold -from $handshake_launch -to $handshake_first                                  ;# unrelated edges, no hold check
+
+set config_held [get_cells u_apb/u_config_xfer/held*]
+set_max_delay $crossing_bound -ignore_clock_latency -from $config_held -to [get_clocks div2_clk]    ;# configuration word to div2
+set_false_path -hold -from $config_held -to [get_clocks div2_clk]                                  ;# unrelated edges, no hold check
+
+set status_held [get_cells u_apb/u_status_xfer/held*]
+set_max_delay $crossing_bound -ignore_clock_latency -from $status_held -to [get_clocks pclk]        ;# status word to pclk
+set_false_path -hold -from $status_held -to [get_clocks pclk]                                      ;# unrelated edges, no hold check
