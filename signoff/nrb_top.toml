@@ -1,0 +1,70 @@
+include = "signoff/nrb_top.limits.toml"
+design = "designs/nrb_top.json"
+patience = 3
+
+[files]
+synth = "build/nrb_top/synth.v"
+def = "build/nrb_top/final.def"
+gds = "build/nrb_top/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/nrb_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nrb_top.shift.sdc"]
+
+# PARTITIONS
+[[macro]]
+name = "nrb_chan"
+lef = "build/nrb_chan/nrb_chan.lef"
+gds = "build/nrb_chan/final.gds"
+lib = { slow = "build/nrb_chan/nrb_chan_slow.lib", typical = "build/nrb_chan/nrb_chan_typical.lib", fast = "build/nrb_chan/nrb_chan_fast.lib" }
+
+# MEMORIES
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+# PORT BUDGETS
+# The locked entries give the interface budgets. Drivers and loads hold for
+# every port, and the rest are the project's own: the phase outputs at 40 % of
+# core_clk, and every pin at half of scan_clk in shift.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["ch*_phase*"]
+modes = ["func"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after the first global placement, so only the layout has them"
