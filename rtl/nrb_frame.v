@@ -53,26 +53,33 @@ module nrb_frame (
     end
 
     // BEAT REGISTER
+    // The channel goes into the header here, so the CRC tree starts from registers.
     reg         beat_valid;
     reg [1:0]   beat_chan;
+    reg [3:0]   beat_select;              // one-hot beat_chan for the CRC state select
     reg         beat_header;
     reg         beat_trailer;
     reg [127:0] beat_data;
+    wire [127:0] fetch_data;
     wire        beat_gclk;
 
     always @(posedge div2_clk) begin
         if (!rst_div) begin
             beat_valid   <= 1'b0;
             beat_chan    <= 2'd0;
+            beat_select  <= 4'd0;
             beat_header  <= 1'b0;
             beat_trailer <= 1'b0;
         end else begin
             beat_valid   <= fetch_valid;
             beat_chan    <= fetch_chan;
+            beat_select  <= 4'd1 << fetch_chan;
             beat_header  <= fetch_header;
             beat_trailer <= fetch_trailer;
         end
     end
+
+    assign fetch_data = stage_data[128*fetch_chan +: 128];
 
     nrb_clk_gate u_beat_gate (
         .clk     (div2_clk),
@@ -82,7 +89,11 @@ module nrb_frame (
     );
 
     always @(posedge beat_gclk) begin
-        beat_data <= stage_data[128*fetch_chan +: 128];
+        if (fetch_header) begin
+            beat_data <= {fetch_data[127:72], 6'd0, fetch_chan, fetch_data[63:0]};
+        end else begin
+            beat_data <= fetch_data;
+        end
     end
 
     // CRC STATES
@@ -90,32 +101,26 @@ module nrb_frame (
     reg  [31:0] crc1;
     reg  [31:0] crc2;
     reg  [31:0] crc3;
-    reg  [31:0] crc;
+    wire [31:0] crc;
     wire [31:0] crc_start;
     wire [31:0] crc_next;
     wire [3:0]  crc_gclk;
     wire [3:0]  crc_load;
-    wire [127:0] header;
 
-    always @(*) begin
-        case (beat_chan)
-            2'd0:    crc = crc0;
-            2'd1:    crc = crc1;
-            2'd2:    crc = crc2;
-            default: crc = crc3;
-        endcase
-    end
+    assign crc = ({32{beat_select[0]}} & crc0)
+               | ({32{beat_select[1]}} & crc1)
+               | ({32{beat_select[2]}} & crc2)
+               | ({32{beat_select[3]}} & crc3);
 
-    assign header    = {beat_data[127:72], 6'd0, beat_chan, beat_data[63:0]};
     assign crc_start = beat_header ? 32'hFFFFFFFF : crc;
 
     nrb_crc32 u_crc (
         .state (crc_start),
-        .data  (out_data),
+        .data  (beat_data),
         .next  (crc_next)
     );
 
-    assign crc_load = {4{beat_valid & ~beat_trailer}} & (4'd1 << beat_chan);
+    assign crc_load = {4{beat_valid & ~beat_trailer}} & beat_select;
 
     genvar c;
     generate
@@ -163,9 +168,7 @@ module nrb_frame (
     assign out_sof    = beat_header;
     assign out_eof    = beat_trailer;
     assign out_failed = failed[beat_chan];
-    assign out_data   = beat_header  ? header :
-                        beat_trailer ? {96'd0, ~crc} :
-                                       beat_data;
+    assign out_data   = beat_trailer ? {96'd0, ~crc} : beat_data;
 
     // FRAME COUNTERS
     wire [3:0] count_gclk;

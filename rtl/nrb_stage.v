@@ -74,6 +74,15 @@ module nrb_stage (
 
     assign beat_ready = pending != 9'd0;
 
+    // LOCAL PHASE
+    // A copy of phase[0] beside the macro keeps the load off the divider's count register.
+    // It differs from the count only while div_run is low, when the reset holds every beat.
+    reg read_slot;
+
+    always @(posedge clk_core) begin
+        read_slot <= ~phase_odd;
+    end
+
     // STAGING RAM
     // Writes are sampled on the odd core edge and reads on the even one (the div2 edge).
     wire         ram_ce;
@@ -81,9 +90,9 @@ module nrb_stage (
     wire [7:0]   ram_addr;
     wire [127:0] ram_rdata;
 
-    assign ram_ce   = phase_odd ? read_request : link_valid;
-    assign ram_we   = ~phase_odd;
-    assign ram_addr = phase_odd ? read_addr : write_addr;
+    assign ram_ce   = read_slot ? read_request : link_valid;
+    assign ram_we   = ~read_slot;
+    assign ram_addr = read_slot ? read_addr : write_addr;
 
     nrb_ram_sp #(
         .WIDTH (128)
@@ -103,7 +112,7 @@ module nrb_stage (
 
     nrb_clk_gate u_capture_gate (
         .clk     (clk_core),
-        .en      (read_done & ~phase_odd),
+        .en      (read_done & ~read_slot),
         .test_en (scan_en),
         .gclk    (capture_gclk)
     );

@@ -114,6 +114,7 @@ module nrb_top (
     wire [63:0]  sts_failed;
 
     // LINKS
+    // The arbiter counts 113 beats per codeword, so the link's sof and eof flags stay open.
     wire [511:0] lnk_data;
     wire [3:0]   lnk_valid;
     wire [3:0]   lnk_ready;
@@ -400,6 +401,7 @@ module nrb_top (
     nrb_apb u_apb (
         .clk_apb       (clk_apb),
         .rst_apb       (rst_apb),
+        .scan_en       (scan_en),
         .apb_psel      (apb_psel),
         .apb_penable   (apb_penable),
         .apb_pwrite    (apb_pwrite),

@@ -97,7 +97,7 @@ module nrb_upport (
     // QUEUE ENTRIES
     localparam WIDTH = 133;               // failed, eof, sof, chan, data
 
-    wire [DEPTH*WIDTH-1:0] entries;
+    wire [8*WIDTH-1:0] entries;            // padded to a power of two for the head select
     wire [WIDTH-1:0]       head_entry;
 
     genvar e;
@@ -121,6 +121,7 @@ module nrb_upport (
         end
     endgenerate
 
+    assign entries[8*WIDTH-1:DEPTH*WIDTH] = {(8-DEPTH)*WIDTH{1'b0}};
     assign head_entry = entries[WIDTH*head +: WIDTH];
 
     // OUTPUT REGISTERS
