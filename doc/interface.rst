@@ -142,6 +142,10 @@ Address        Name          Type   Reset     Fields
 =============  ============  =====  ========  ====================================
 
 ``apb_irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
+A status bit is set when the copy of the channel's failed-frame counter,
+or of any of its four drop counters, takes a new nonzero value. The first
+copy after ``presetn`` and the zeros that follow a core reset set nothing,
+because no event lies behind them.
 
 The counters count on the core side and saturate at 0xFFFF. A core reset
 clears them. The registers show copies that the crossing refreshes
