@@ -167,8 +167,8 @@ Channel enable cleared                         no new command is sent; codewords
                                                are received, decoded and framed
 Two engines of a channel end in one core       the older codeword (lower sequence order) is framed
 cycle                                          first
-A link beat and an arbiter read of one         both are served in the same div2 cycle: the read in
-staging buffer                                 the core cycle with even phase, the write with odd
+A link beat and an arbiter read of one         both are served in the same div2 cycle: the write on
+staging buffer                                 the core edge to odd phase, the read on the next one
 Beats of several channels ready                round-robin from the channel after the last one
                                                served; the order of beats of one channel is kept
 A codeword arrives with no buffer reserved     dropped, counted as unreserved (no reservation can

@@ -203,22 +203,29 @@ u_apb         pclk, div2   registers, configuration and status crossings,
 ============  ===========  ================================================
 
 Staging
-  The link input registers take every beat with ``lnk_valid`` high; it is
-  written into the staging buffer in a core cycle in which ``phase`` is
-  odd. The arbiter's read uses a core cycle in which ``phase`` is even, so
-  that the macro's output changes on a core edge at which div2 does not
-  rise, and its data is registered on the next div2 edge. ``lnk_ready`` is an early stop:
-  it is low while fewer than 8 entries are free, counting beats that may
-  still be in flight.
+  The link input registers take every beat with ``lnk_valid`` high. The
+  staging buffer samples the write on a core edge at which ``phase``
+  becomes odd, and the arbiter's read on the next edge, where ``phase``
+  becomes even. A core register takes the read data on the following odd
+  edge, so that a value read by div2 registers never changes on a div2
+  edge, and the framer registers it on the next div2 edge. The macro's
+  output changes on every access, which is why it is never read by a div2
+  register directly. ``lnk_ready`` is an early stop: it is low while fewer
+  than 8 entries are free, counting beats that may still be in flight.
 
 Arbiter, framer, port
   In each div2 cycle the arbiter picks, round-robin from the channel after
   the last one served, a channel with a beat ready (a staged beat or a
   pending trailer), as long as the port's credit allows. The framer turns
   the descriptor into the header, keeps one CRC state per channel and
-  inserts the trailer after the 112th payload beat. The port's skid buffer
-  holds two beats so that ``up_ready`` is only registered, never used
-  combinationally.
+  inserts the trailer after the 112th payload beat. A beat moves on the
+  same edge at which the neighbour sees ``up_valid`` and ``up_ready``
+  high, so the output registers must know on that edge whether it left.
+  ``up_ready`` therefore drives, through one gate, the enable of the
+  output registers' clock gate, besides its own register. Every ``up_*``
+  output comes straight from a register. From a grant to the return of its
+  credit takes six div2 cycles, so the port holds the output register and
+  a queue of five beats, which keeps one beat per div2 cycle.
 
 APB and crossings
   Configuration lives in pclk registers. A request and acknowledge
