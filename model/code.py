@@ -10,8 +10,13 @@ Z = 128
 INFO_COLUMNS = 112
 PARITY_COLUMNS = COLUMNS - INFO_COLUMNS
 N = COLUMNS * Z
-K = INFO_COLUMNS * Z
 MASK = (1 << Z) - 1
+
+# Each block column has one circulant per group, so the four rows of any group
+# add up to the all-ones row. The mask therefore has rank 13 at best and the
+# parity part rank 2045 at best. Three parity bits are free and set to zero.
+PARITY_RANK = ROWS * Z - (GROUPS - 1)
+MASK_RANK = ROWS - (GROUPS - 1)
 
 # The base matrix is drawn from this seed, and the draw is repeated from the
 # same generator until every property holds, so the table never changes.
@@ -153,13 +158,6 @@ def gf2_eliminate(matrix, columns):
 def unpack_rows(matrix, columns):
     raw = matrix.view(np.uint8).reshape(matrix.shape[0], -1)
     return np.unpackbits(raw, axis=1, bitorder="little")[:, :columns]
-
-
-# Each block column has one circulant per group, so the four rows of any group
-# add up to the all-ones row. The mask therefore has rank 13 at best and the
-# parity part rank 2045 at best. Three parity bits are free and set to zero.
-PARITY_RANK = ROWS * Z - (GROUPS - 1)
-MASK_RANK = ROWS - (GROUPS - 1)
 
 
 @lru_cache(maxsize=None)

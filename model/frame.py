@@ -4,7 +4,6 @@ from model.code import INFO_COLUMNS
 from model.decoder import FAILED
 
 BEAT_BYTES = 16
-FRAME_BEATS = INFO_COLUMNS + 2
 
 
 def descriptor(sequence, die, result):
