@@ -1,0 +1,19 @@
+# SYNTHESIS
+SYNTH_TOOL := gatesyn
+SYNTH_EFFORT ?= medium
+SYNTH_LEAK_PRICE ?= 0.12
+SYNTH = $(SYNTH_TOOL) tools/synth.tcl
+export SYNTH_EFFORT SYNTH_LEAK_PRICE
+
+# LAYOUT
+PNR_TOOL := laypnr
+PNR = $(PNR_TOOL) -exit
+PNR_HOOKS := tools/hooks
+export PNR_HOOKS
+
+# SIMULATION AND EQUIVALENCE
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+SYNTH_FILES := tools/synth.tcl
+PNR_FILES := $(wildcard tools/hooks/*.tcl)
