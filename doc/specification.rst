@@ -50,11 +50,14 @@ Two properties hold and the RTL depends on them:
   update can therefore take two core cycles while the engine starts one
   block column per cycle.
 
-Columns 112 to 127 are the parity part. Their 16 x 16 mask is nonsingular
-over GF(2), which makes the parity part invertible for any shifts, so the
-code is encodable. The base matrix is generated once by the reference
-model from a fixed seed, and the table is in *Base matrix* below. The RTL's
-ROM is generated from the same table.
+Columns 112 to 127 are the parity part. Because every column has one
+circulant in each group, the four block rows of any group add up to the
+all-ones row, so the matrix has rank 2,045 at most. The base matrix
+reaches that bound: the parity part has rank 2,045, three parity bits are
+set to zero, and the code is encodable with the information in columns 0
+to 111. The base matrix is generated once by the reference model from a
+fixed seed, and the table is in *Base matrix* below. The RTL's ROM is
+generated from the same table.
 
 Bit order
 ---------
@@ -207,8 +210,15 @@ state and test:
 
 * The PHY starts each codeword within 200 core cycles of the end of its
   command, or right after the previous codeword, whichever is later.
-* Decodes take at most 14 iterations, and any two consecutive codewords
-  of a channel take at most 26 iterations together.
+* Every decode takes at most 14 iterations, and codewords ``k`` and
+  ``k + 2`` of a channel take at most 26 iterations together. Codeword
+  ``k + 2`` nearly always loads into the engine that codeword ``k`` used,
+  because ``k + 1`` still holds the other one.
+
+The model checked every repeating order of six codewords at 10 to 14
+iterations with a PHY latency of 200, and none that meets the condition
+falls below one codeword per 1,024 cycles. The margin is thin: an order
+with a decode of 14 holds only up to a latency of about 220.
 
 The workload test runs a mix of 10 to 14 iterations with a mean of 12
 under this condition. A decode beyond it (a failure holds its buffer for
