@@ -36,7 +36,7 @@ First review
        iterations).
      - serious
      - First free engine takes the oldest waiting codeword.
-     - ``diemix``
+     - ``dieskew`` (dies at 20 and 4 iterations), ``diemix``
    * - DR-3
      - Neighbours' dividers are not told our phase, so an upstream beat
        can be due 211 ps before it leaves.
