@@ -23,7 +23,7 @@ module nrb_bufctl (
     input              short_drop,
     input      [1:0]   short_buffer,
     output reg         timeout_lost,
-    input              word_pending,
+    input              word_write,
     input      [1:0]   word_buffer,
     input      [7:0]   word_addr,
     input      [63:0]  word_data,
@@ -79,8 +79,7 @@ module nrb_bufctl (
 
     localparam [1:0] FAILED = 2'd2;
 
-    localparam [8:0]  LOAD_WORDS    = 9'd171;
-    localparam [12:0] TIMEOUT_LAST  = 13'd8191;
+    localparam [8:0] LOAD_WORDS = 9'd171;
 
     // BUFFER TABLE
     reg [8:0]  state;                 // three bits per buffer
@@ -88,7 +87,10 @@ module nrb_bufctl (
     reg [23:0] seq_number;
     reg [5:0]  die;
     reg [26:0] write_count;
-    reg [38:0] timer;
+    reg [11:0] timer_low;             // four bits per buffer
+    reg [26:0] timer_high;            // nine bits per buffer, 16 cycles each
+    reg [2:0]  timer_carry;
+    reg [2:0]  last_word;             // the next write fills the buffer
     reg        older_01;              // buffer 0 was reserved before buffer 1
     reg        older_02;
     reg        older_12;
@@ -109,7 +111,8 @@ module nrb_bufctl (
     end
 
     // Bit 3*i+j is set when buffer i was reserved before buffer j.
-    wire [8:0] older = {1'b0, !older_12, !older_02, older_12, 1'b0, !older_01, older_02, older_01, 1'b0};
+    wire [8:0]  older = {1'b0, !older_12, !older_02, older_12, 1'b0, !older_01, older_02, older_01, 1'b0};
+    wire [15:0] older_table = {7'd0, older};
 
     wire [1:0] lowest_free = is_free[0] ? 2'd0 : is_free[1] ? 2'd1 : 2'd2;
 
@@ -132,7 +135,7 @@ module nrb_bufctl (
         integer b;
         for (b = 0; b < 3; b = b + 1) begin
             tag_match[b]   = is_reserved[b] && seq_number[8*b +: 2] == lookup_tag;
-            retire_next[b] = is_reserved[b] && b != match_index && older[3*b + match_index];
+            retire_next[b] = is_reserved[b] && b != match_index && older_table[3*b + match_index];
         end
     end
 
@@ -148,15 +151,17 @@ module nrb_bufctl (
     end
 
     // TIMEOUTS
-    // Expiry is decided in an odd cycle without a lookup and acted on in the next
-    // even one, so it never races a claim and the lost counter sees it.
+    // The timer holds at 8191 cycles once expired. Expiry is decided in an odd
+    // cycle without a lookup and acted on in the next even one, so it never races
+    // a claim and the lost counter sees it.
     reg [2:0] expired;
     reg [1:0] timeout_buffer;
 
     always @(posedge clk) begin : expiry
         integer b;
         for (b = 0; b < 3; b = b + 1) begin
-            expired[b] <= is_reserved[b] && timer[13*b +: 13] == TIMEOUT_LAST;
+            expired[b] <= is_reserved[b]
+                       && (expired[b] || (timer_high[9*b +: 9] == 9'd511 && timer_low[4*b +: 4] == 4'd14));
         end
     end
 
@@ -207,10 +212,16 @@ module nrb_bufctl (
         candidate <= oldest[0] ? 2'd0 : oldest[1] ? 2'd1 : 2'd2;
     end
 
+    wire [11:0] state_table      = {FREE, state};
+    wire [3:0]  dispatched_table = {1'b1, dispatched};
+    wire [2:0]  candidate_state  = state_table[3*candidate +: 3];
+
     wire candidate_ready = candidate_valid
-                        && !dispatched[candidate]
-                        && (state[3*candidate +: 3] == RECEIVING || state[3*candidate +: 3] == FULL)
+                        && !dispatched_table[candidate]
+                        && (candidate_state == RECEIVING || candidate_state == FULL)
                         && !(short_drop && short_buffer == candidate);
+    // Busy engines and queued results are held to three, so a result always finds
+    // a free completion entry even when the link has stopped the unload.
     wire dispatch        = candidate_ready && |engine_free && busy_total <= 3'd2;
     wire target          = !engine_free[0];
 
@@ -251,15 +262,18 @@ module nrb_bufctl (
     end
 
     // COMPLETION ENTRIES
-    // Entry: buffer, engine, die, seq, status, iterations, weight before, weight after.
-    wire [1:0]  buffer_0 = load_buffer[1:0];
-    wire [1:0]  buffer_1 = load_buffer[3:2];
-    wire [43:0] result_0 = {buffer_0, 1'b0, die[2*buffer_0 +: 2], seq_number[8*buffer_0 +: 8],
-                            status[1:0], iterations[4:0], weight_before[11:0], weight_after[11:0]};
-    wire [43:0] result_1 = {buffer_1, 1'b1, die[2*buffer_1 +: 2], seq_number[8*buffer_1 +: 8],
-                            status[3:2], iterations[9:5], weight_before[23:12], weight_after[23:12]};
+    // Tables read by a buffer number are padded to four entries so that number 3 reads zero.
+    wire [1:0]  buffer_0    = load_buffer[1:0];
+    wire [1:0]  buffer_1    = load_buffer[3:2];
+    wire [7:0]  die_table   = {2'd0, die};
+    wire [31:0] seq_table   = {8'd0, seq_number};
+    wire [35:0] count_table = {9'd0, write_count};
+    wire [43:0] result_0    = {buffer_0, 1'b0, die_table[2*buffer_0 +: 2], seq_table[8*buffer_0 +: 8],
+                               status[1:0], iterations[4:0], weight_before[11:0], weight_after[11:0]};
+    wire [43:0] result_1    = {buffer_1, 1'b1, die_table[2*buffer_1 +: 2], seq_table[8*buffer_1 +: 8],
+                               status[3:2], iterations[9:5], weight_before[23:12], weight_after[23:12]};
 
-    wire        swap         = done[0] && done[1] && older[3*buffer_1 + buffer_0];
+    wire        swap         = done[0] && done[1] && older_table[3*buffer_1 + buffer_0];
     wire [43:0] first_entry  = (done[0] && !swap) ? result_0 : result_1;
     wire [43:0] second_entry = swap ? result_0 : result_1;
     wire [1:0]  append       = {1'b0, done[0]} + {1'b0, done[1]};
@@ -341,7 +355,6 @@ module nrb_bufctl (
     assign head_weight_after  = entry_0[11:0];
 
     // BUFFER STATE UPDATE
-    wire       write_slot = phase == 2'd1;
     reg  [2:0] write_now;
     reg  [2:0] to_free;
     reg  [2:0] to_full;
@@ -350,8 +363,8 @@ module nrb_bufctl (
     always @(*) begin : state_events
         integer b;
         for (b = 0; b < 3; b = b + 1) begin
-            write_now[b] = write_slot && word_pending && word_buffer == b;
-            to_full[b]   = write_now[b] && write_count[9*b +: 9] == 9'd255;
+            write_now[b] = word_write && word_buffer == b;
+            to_full[b]   = write_now[b] && last_word[b];
             to_free[b]   = (claim && retire[b])
                         || (timeout_lost && timeout_buffer == b)
                         || (short_drop && short_buffer == b)
@@ -414,15 +427,22 @@ module nrb_bufctl (
             if (reserve && is_free[b] && lowest_free == b) begin
                 seq_number[8*b +: 8] <= reserve_seq;
                 die[2*b +: 2]        <= reserve_die;
-                timer[13*b +: 13]    <= 13'd0;
-            end else if (is_reserved[b] && timer[13*b +: 13] != TIMEOUT_LAST) begin
-                timer[13*b +: 13] <= timer[13*b +: 13] + 13'd1;
+                timer_low[4*b +: 4]  <= 4'd0;
+                timer_high[9*b +: 9] <= 9'd0;
+                timer_carry[b]       <= 1'b0;
+            end else if (is_reserved[b] && !expired[b]) begin
+                timer_low[4*b +: 4] <= timer_low[4*b +: 4] + 4'd1;
+                timer_carry[b]      <= timer_low[4*b +: 4] == 4'd14;
+                if (timer_carry[b]) begin
+                    timer_high[9*b +: 9] <= timer_high[9*b +: 9] + 9'd1;
+                end
             end
             if (claim && lookup_buffer == b) begin
                 write_count[9*b +: 9] <= 9'd0;
             end else if (write_now[b]) begin
                 write_count[9*b +: 9] <= write_count[9*b +: 9] + 9'd1;
             end
+            last_word[b] <= write_count[9*b +: 9] == 9'd255;
         end
     end
 
@@ -494,24 +514,26 @@ module nrb_bufctl (
     nrb_clk_gate u_gate_data1 (.clk(clk), .en(granted[1]),  .test_en(scan_en), .gclk(engine_clk_1));
     nrb_clk_gate u_gate_raw   (.clk(clk), .en(raw_granted), .test_en(scan_en), .gclk(raw_clk));
 
+    wire [255:0] read_table = {64'd0, ram_rdata};
+
     always @(posedge engine_clk_0) begin
-        engine_data_0 <= ram_rdata[64*granted_buffer[1:0] +: 64];
+        engine_data_0 <= read_table[64*granted_buffer[1:0] +: 64];
     end
 
     always @(posedge engine_clk_1) begin
-        engine_data_1 <= ram_rdata[64*granted_buffer[3:2] +: 64];
+        engine_data_1 <= read_table[64*granted_buffer[3:2] +: 64];
     end
 
     always @(posedge raw_clk) begin
-        raw_data <= ram_rdata[64*raw_granted_buffer +: 64];
+        raw_data <= read_table[64*raw_granted_buffer +: 64];
     end
 
     assign rd_data = {engine_data_1, engine_data_0};
 
     // WRITE COUNTS FOR THE LOADS
     always @(posedge clk) begin
-        wr_count[8:0]  <= write_count[9*buffer_0 +: 9];
-        wr_count[17:9] <= write_count[9*buffer_1 +: 9];
+        wr_count[8:0]  <= count_table[9*buffer_0 +: 9];
+        wr_count[17:9] <= count_table[9*buffer_1 +: 9];
     end
 
 endmodule

@@ -153,7 +153,7 @@ module nrb_chan #(
     wire        short_drop;
     wire [1:0]  short_buffer;
     wire        timeout_lost;
-    wire        word_pending;
+    wire        word_write;
     wire [1:0]  word_buffer;
     wire [7:0]  word_addr;
     wire [63:0] word_data;
@@ -177,7 +177,7 @@ module nrb_chan #(
         .short_buffer  (short_buffer),
         .claim_buffer  (lookup_buffer),
         .timeout_lost  (timeout_lost),
-        .word_pending  (word_pending),
+        .word_write    (word_write),
         .word_buffer   (word_buffer),
         .word_addr     (word_addr),
         .word_data     (word_data),
@@ -273,7 +273,7 @@ module nrb_chan #(
         .short_drop         (short_drop),
         .short_buffer       (short_buffer),
         .timeout_lost       (timeout_lost),
-        .word_pending       (word_pending),
+        .word_write         (word_write),
         .word_buffer        (word_buffer),
         .word_addr          (word_addr),
         .word_data          (word_data),

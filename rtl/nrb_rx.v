@@ -24,7 +24,7 @@ module nrb_rx (
     input             timeout_lost,
 
     // BUFFER WRITE
-    output reg        word_pending,
+    output            word_write,
     output reg [1:0]  word_buffer,
     output reg [7:0]  word_addr,
     output     [63:0] word_data,
@@ -37,7 +37,18 @@ module nrb_rx (
 );
 
     wire phase_even = !phase[0];
-    wire write_slot = phase == 2'd1;
+
+    // WRITE SLOT
+    // The buffer controller takes this strobe as it is, so both units agree on
+    // the slot even while the divider is held.
+    reg write_slot;                   // the cycle with phase 1
+    reg word_pending;
+
+    always @(posedge clk) begin
+        write_slot <= phase == 2'd0;
+    end
+
+    assign word_write = word_pending && write_slot;
 
     // TAKE STAGE
     reg        take_valid;
@@ -188,7 +199,7 @@ module nrb_rx (
             word_pending <= 1'b0;
         end else if (word_done) begin
             word_pending <= 1'b1;
-        end else if (write_slot || short_now) begin
+        end else if (word_write || short_now) begin
             word_pending <= 1'b0;
         end
     end
@@ -202,9 +213,23 @@ module nrb_rx (
     // DROP COUNTERS
     // The apply stage only runs in cycles with even phase, and timeouts are only
     // reported then, so the counters change where div2 does not rise and feed the
-    // sts port registers directly.
-    wire [1:0]  lost_add  = claim ? lookup_lost : {1'b0, timeout_lost};
-    wire [16:0] lost_next = {1'b0, lost_count} + {15'd0, lost_add};
+    // sts port registers directly. Their saturating sums are formed a cycle ahead,
+    // while the counters are still.
+    reg [15:0] stray_plus;
+    reg [15:0] short_plus;
+    reg [15:0] unres_plus;
+    reg [15:0] lost_plus_one;
+    reg [15:0] lost_plus_two;
+
+    always @(posedge clk) begin
+        stray_plus    <= (&stray_count) ? stray_count : stray_count + 16'd1;
+        short_plus    <= (&short_count) ? short_count : short_count + 16'd1;
+        unres_plus    <= (&unres_count) ? unres_count : unres_count + 16'd1;
+        lost_plus_one <= (&lost_count) ? lost_count : lost_count + 16'd1;
+        lost_plus_two <= (lost_count[15:1] == 15'h7FFF) ? 16'hFFFF : lost_count + 16'd2;
+    end
+
+    wire [1:0] lost_add = claim ? lookup_lost : {1'b0, timeout_lost};
 
     always @(posedge clk) begin
         if (phase_even) begin
@@ -214,19 +239,19 @@ module nrb_rx (
                 unres_count <= 16'd0;
                 lost_count  <= 16'd0;
             end else begin
-                if (stray_now && stray_count != 16'hFFFF) begin
-                    stray_count <= stray_count + 16'd1;
+                if (stray_now) begin
+                    stray_count <= stray_plus;
                 end
-                if (short_now && short_count != 16'hFFFF) begin
-                    short_count <= short_count + 16'd1;
+                if (short_now) begin
+                    short_count <= short_plus;
                 end
-                if (unres_now && unres_count != 16'hFFFF) begin
-                    unres_count <= unres_count + 16'd1;
+                if (unres_now) begin
+                    unres_count <= unres_plus;
                 end
-                if (lost_next[16]) begin
-                    lost_count <= 16'hFFFF;
-                end else begin
-                    lost_count <= lost_next[15:0];
+                if (lost_add == 2'd1) begin
+                    lost_count <= lost_plus_one;
+                end else if (lost_add != 2'd0) begin
+                    lost_count <= lost_plus_two;
                 end
             end
         end
