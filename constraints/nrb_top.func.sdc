@@ -88,6 +88,26 @@ set_input_delay {*}$core -min 0 $scan_in
 set_output_delay {*}$core -max $scan_budget $scan_out
 set_output_delay {*}$core -min 0 $scan_out
 
+# PARTITION VIEWS
+# A partition's timing view has one clock pin, so its div2 and div4 pins come
+# out timed on core_clk. Inside, they are registered on the partition's own
+# divided clocks, which rise with the top's because one release restarts every
+# divider. Paths through these pins get their divided cycle back: two core
+# periods on div2 pins and four on the command lane, with hold on the edge
+# where both clocks rise. This holds only where the partitions are read as
+# views: flat timing, which sees their dividers, leaves it out.
+if {[llength [get_lib_cells -quiet */nrb_chan]]} {
+    set partition_div2_out [get_pins {u_chan*/lnk_data* u_chan*/lnk_valid u_chan*/sts_*}]
+    set partition_div2_in [get_pins {u_chan*/rx_* u_chan*/lnk_ready u_chan*/cfg_*}]
+    set partition_div4_out [get_pins u_chan*/cmd_*]
+    set_multicycle_path 2 -setup -start -through $partition_div2_out    ;# link and status launched on the partition's div2
+    set_multicycle_path 1 -hold -start -through $partition_div2_out     ;# hold on the common div2 edge
+    set_multicycle_path 2 -setup -end -to $partition_div2_in            ;# receive, ready and configuration taken on its div2
+    set_multicycle_path 1 -hold -end -to $partition_div2_in             ;# hold on the common div2 edge
+    set_multicycle_path 4 -setup -start -through $partition_div4_out    ;# command lane launched on the partition's div4
+    set_multicycle_path 3 -hold -start -through $partition_div4_out     ;# hold on the common div4 edge
+}
+
 # RESET INPUTS
 # rst_n and presetn assert asynchronously and are released through two-flop
 # reset synchronizers at the west end. Each is bounded to one period of its

@@ -68,3 +68,34 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after the first global placement, so only the layout has them"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_config_xfer.request", "u_apb.u_config_xfer.acknowledge", "u_apb.u_status_xfer.request", "u_apb.u_status_xfer.acknowledge"]
+reason = "request and acknowledge of the APB toggle handshakes, each into a two-flop nrb_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_config_xfer.held"]
+to = ["u_apb.cfg_enable", "u_apb.cfg_die_mask", "u_apb.cfg_threshold"]
+reason = "configuration word, held still in pclk and taken on div2 only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_status_xfer.held"]
+reason = "status word, held still in div2 and taken on pclk only behind the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clkgen.core_sync"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_clkgen.apb_sync"]
+modes = ["func"]
+reason = "APB reset pin, asserted asynchronously and released through its two-flop synchronizer"
