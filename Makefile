@@ -1,0 +1,97 @@
+include tools/tools.mk
+include flow/nrb_chan/config.mk
+include flow/nrb_top/config.mk
+
+LEVELS := nrb_chan nrb_top
+THREADS ?= 8
+export THREADS
+
+# The partition views that the top is placed against come from this stage.
+ABSTRACT_SOURCE ?= 3_place
+
+FLOW_COMMON := flow/platform.tcl flow/common.tcl
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+.PHONY: all synth floorplan place abstract images check-floorplan clean-flow FORCE
+all: place
+
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+
+# A stamp holds the hashes of a stage's inputs and settings. It is rewritten
+# only when they change, so a stage is redone for new content, never for a
+# new date alone.
+define write_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define level_rules
+$(1)_rtl := $$(call design_files,$(1))
+$(1)_dir := build/$(1)
+
+$$($(1)_dir)/stamps/synth: $$($(1)_rtl) $$($(1)_sdc) $$(SYNTH_FILES) flow/platform.tcl FORCE
+	$$(call write_stamp,$$(SYNTH_EFFORT) $$(SYNTH_LEAK_PRICE) $$($(1)_blackboxes))
+
+$$($(1)_dir)/synth.v: $$($(1)_dir)/stamps/synth
+	@mkdir -p $$($(1)_dir)/logs
+	DESIGN=$(1) OUT_DIR=$$($(1)_dir)/synth RTL_FILES="$$($(1)_rtl)" BLACKBOXES="$$($(1)_blackboxes)" \
+	    SDC_FILE=$$($(1)_sdc) $$(SYNTH) > $$($(1)_dir)/logs/1_synth.log 2>&1
+	cp $$($(1)_dir)/synth/synth.v $$@
+
+$$($(1)_dir)/stamps/floorplan: $$($(1)_dir)/synth.v $$($(1)_sdc) $$($(1)_views) $$(FLOW_COMMON) \
+	    flow/$(1)/level.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $$(PNR_FILES) FORCE
+	$$(call write_stamp,)
+
+$$($(1)_dir)/2_floorplan.odb: $$($(1)_dir)/stamps/floorplan
+	LEVEL=$(1) SDC_FILE=$$($(1)_sdc) $$(PNR) flow/floorplan.tcl > $$($(1)_dir)/logs/2_floorplan.log 2>&1
+
+$$($(1)_dir)/stamps/place: $$($(1)_dir)/2_floorplan.odb $$(FLOW_COMMON) flow/$(1)/level.tcl \
+	    flow/place.tcl flow/scan.tcl $$(PNR_FILES) FORCE
+	$$(call write_stamp,)
+
+$$($(1)_dir)/3_place.odb: $$($(1)_dir)/stamps/place
+	LEVEL=$(1) SDC_FILE=$$($(1)_sdc) $$(PNR) flow/place.tcl > $$($(1)_dir)/logs/3_place.log 2>&1
+
+$$($(1)_dir)/3_place.png: $$($(1)_dir)/3_place.odb flow/image.tcl
+	LEVEL=$(1) $$(PICTURE) flow/image.tcl > $$($(1)_dir)/logs/3_place_image.log 2>&1
+
+synth-$(1): $$($(1)_dir)/synth.v
+floorplan-$(1): $$($(1)_dir)/2_floorplan.odb
+place-$(1): $$($(1)_dir)/3_place.odb
+check-floorplan-$(1): $$($(1)_dir)/3_place.odb scripts/check_floorplan.tcl
+	LEVEL=$(1) SDC_FILE=$$($(1)_sdc) $$(PNR) scripts/check_floorplan.tcl
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) check-floorplan-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+synth: $(foreach level,$(LEVELS),synth-$(level))
+floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
+place: $(foreach level,$(LEVELS),place-$(level))
+check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
+
+# PARTITION VIEWS
+build/nrb_chan/stamps/abstract: build/nrb_chan/$(ABSTRACT_SOURCE).odb constraints/nrb_chan.func.sdc \
+	    $(FLOW_COMMON) flow/abstract.tcl FORCE
+	$(call write_stamp,$(ABSTRACT_SOURCE))
+
+build/nrb_chan/nrb_chan.lef build/nrb_chan/nrb_chan_slow.lib: build/nrb_chan/stamps/abstract
+	for corner in slow typical fast; do \
+	    LEVEL=nrb_chan STAGE=$(ABSTRACT_SOURCE) CORNER=$$corner SDC_FILE=constraints/nrb_chan.func.sdc \
+	        $(PNR) flow/abstract.tcl > build/nrb_chan/logs/abstract_$$corner.log 2>&1 || exit 1; \
+	done
+
+abstract: build/nrb_chan/nrb_chan.lef
+
+# PICTURES
+doc/images/%_placed.png: build/%/3_place.png
+	@mkdir -p doc/images
+	cp $< $@
+
+images: doc/images/nrb_chan_placed.png doc/images/nrb_top_placed.png
+
+clean-flow:
+	rm -rf $(foreach level,$(LEVELS),build/$(level))
+
+FORCE:

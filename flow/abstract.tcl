@@ -1,0 +1,37 @@
+source flow/common.tcl
+
+# Each corner's view is written in a session of its own, because with several
+# corners loaded every view takes the slow clock-to-output and hides hold at
+# the top.
+set corner $::env(CORNER)
+set kit_corner [dict get {slow SS typical TT fast FF} $corner]
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+foreach lib [concat [cell_libs $kit_corner] $macro_libs] {
+    read_liberty $lib
+}
+read_db $build_dir/$::env(STAGE).odb
+
+# The clock pin's driving cell would be counted into every arc of the view,
+# so the constraints are read without set_driving_cell.
+set sdc_dir $build_dir/abstract
+file mkdir $sdc_dir
+set source [open $::env(SDC_FILE)]
+set target [open $sdc_dir/$level.sdc w]
+foreach line [split [read $source] \n] {
+    if {![string match *set_driving_cell* $line]} {
+        puts $target $line
+    }
+}
+close $source
+close $target
+read_sdc $sdc_dir/$level.sdc
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/${level}_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+}

@@ -1,0 +1,3 @@
+nrb_chan_sdc := constraints/nrb_chan.func.sdc
+nrb_chan_blackboxes :=
+nrb_chan_views :=

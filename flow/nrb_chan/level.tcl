@@ -1,0 +1,92 @@
+# OUTLINE
+# Sized for 62 % utilization after routing, see the run record of the first synthesis.
+set die_width 158.76
+set die_height 158.76
+set core_margin 1.08
+set partition_names {}
+set level_lefs {}
+set level_libs {}
+
+# LAYERS
+set signal_layers M2-M6
+set clock_layers M4-M6
+set pin_layer M5
+set power_pin_layer M6
+set power_upper_grid 0
+
+# MACROS
+set macro_halo 2.0
+set buffer_channel 18.36               ;# rows of 14 um between halos, the least that gets taps
+set regfile_gap 4.32
+
+# PLACEMENT
+set place_density 0.60
+
+# SCAN
+set chain_count 8
+set chain_base 0
+set scan_exclude {}
+set scan_families {}
+
+# The receive buffers sit side by side in the middle of the south edge with
+# their pins facing west, so that each channel west of a buffer carries the
+# pins of that buffer only. Each engine's register files sit on its outer edge, mirrored
+# so that their pins face the engine.
+proc place_level_macros {} {
+    global die_width die_height core_margin buffer_channel regfile_gap
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set core_x0 [expr {[$core xMin] / double($dbu)}]
+    set core_y0 [expr {[$core yMin] / double($dbu)}]
+    set core_x1 [expr {[$core xMax] / double($dbu)}]
+    set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+    # RECEIVE BUFFERS
+    set buffer_width 16.72
+    set row_width [expr {3 * ($buffer_width + $buffer_channel)}]
+    set x [expr {($core_x0 + $core_x1 - $row_width) / 2.0 + $buffer_channel}]
+    foreach index {0 1 2} {
+        set inst [find_macro "u_buf$index/*" fakeram_256x64]
+        place_macro -macro_name [$inst getName] -location [list [snap_x $x] $core_y0] -orientation R0
+        set x [expr {$x + $buffer_width + $buffer_channel}]
+    }
+
+    # REGISTER FILES
+    set regfile_width 8.36
+    set regfile_height 33.6
+    set middle [expr {($core_y0 + $core_y1) / 2.0}]
+    set low_y [snap_y [expr {$middle - $regfile_gap / 2.0 - $regfile_height}]]
+    set high_y [snap_y [expr {$middle + $regfile_gap / 2.0}]]
+    foreach engine {0 1} side {west east} {
+        if {$side eq "west"} {
+            set x $core_x0
+            set orientation MY
+        } else {
+            set x [expr {$core_x1 - $regfile_width}]
+            set orientation R0
+        }
+        foreach half {low high} y [list $low_y $high_y] {
+            set inst [find_macro "*u_bfe$engine/u_rf_$half/*" fakeregfile_128x64]
+            place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+        }
+    }
+}
+
+# The PHY lanes leave on the south edge, everything else on the north edge.
+proc place_level_pins {args} {
+    global pin_layer
+    set south {}
+    set north {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {[string match rx_* $name] || [string match cmd_* $name]} {
+            lappend south $name
+        } elseif {![string match VDD $name] && ![string match VSS $name]} {
+            lappend north $name
+        }
+    }
+    set_io_pin_constraint -pin_names $south -region bottom:*
+    set_io_pin_constraint -pin_names $north -region top:*
+    place_pins -hor_layers M4 -ver_layers $pin_layer {*}$args
+}

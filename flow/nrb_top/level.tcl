@@ -1,0 +1,114 @@
+# OUTLINE
+set partition_size 158.76
+set partition_channel 10.8             ;# also west of each partition, for its phase pins
+set strip_height 91.8
+set core_margin 1.08
+set die_width [expr {4 * $partition_size + 5 * $partition_channel + 2 * $core_margin}]
+set die_height [expr {$partition_size + $strip_height + 2 * $core_margin}]
+set partition_names {nrb_chan}
+set level_lefs {build/nrb_chan/nrb_chan.lef}
+set level_libs {build/nrb_chan/nrb_chan_slow.lib}
+
+# LAYERS
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer M5
+set power_pin_layer M9
+set power_upper_grid 1
+set upper_pitch 12.5
+set upper_offset 3.0
+
+# MACROS
+set macro_halo 2.0
+
+# PLACEMENT
+set place_density 0.60
+
+# SCAN
+set chain_count 4
+set chain_base 32
+set scan_exclude {*_sync/stage1*}      ;# a synchronizer's first stage drives its second stage only
+set scan_families {apb u_clkgen/u_apb_mux/*}
+
+proc core_box {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    return [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+                 [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+}
+
+# The partitions stand in a row on the south edge in one orientation. Each
+# staging buffer stands above its partition in the strip, its pins facing
+# the arbiter in the middle.
+proc place_level_macros {} {
+    global partition_size partition_channel strip_height
+    lassign [core_box] core_x0 core_y0 core_x1 core_y1
+    set strip_y [expr {$core_y0 + $partition_size}]
+    set stage_height 84.0
+    set stage_width 16.72
+    set stage_y [snap_y [expr {$strip_y + ($strip_height - $stage_height) / 2.0}]]
+    foreach channel {0 1 2 3} {
+        set x [expr {$core_x0 + $partition_channel + $channel * ($partition_size + $partition_channel)}]
+        set partition [find_macro u_chan$channel nrb_chan]
+        place_macro -macro_name [$partition getName] -location [list $x $core_y0] -orientation R0
+
+        set stage [find_macro "u_stage$channel/*" fakeram_256x128]
+        set stage_x [snap_x [expr {$x + ($partition_size - $stage_width) / 2.0}]]
+        set orientation [expr {$channel < 2 ? "MY" : "R0"}]
+        place_macro -macro_name [$stage getName] -location [list $stage_x $stage_y] -orientation $orientation
+    }
+}
+
+# PHY lanes sit on the south edge under the pins of their partition, and each
+# channel's phase pins in the channel west of it. The upstream port is on the
+# north edge between channels 1 and 2, and the clocks, resets, APB and scan
+# pins are on the west edge beside the strip.
+proc place_level_pins {args} {
+    global partition_size partition_channel pin_layer
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [core_box] core_x0 core_y0 core_x1 core_y1
+    set placed {}
+    foreach channel {0 1 2 3} {
+        set partition [find_macro u_chan$channel nrb_chan]
+        foreach iterm [$partition getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {![string match rx_* $pin] && ![string match cmd_* $pin]} {
+                continue
+            }
+            set port [partition_port $iterm]
+            if {$port eq ""} {
+                continue
+            }
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            place_pin -pin_name [$port getName] -layer $pin_layer -location [list $x 0] -force_to_die_boundary
+            lappend placed [$port getName]
+        }
+        set channel_x [expr {$core_x0 + $channel * ($partition_size + $partition_channel)}]
+        set_io_pin_constraint -pin_names [list ch${channel}_phase\[0\] ch${channel}_phase\[1\]] \
+            -region bottom:$channel_x-[expr {$channel_x + $partition_channel}]
+        lappend placed ch${channel}_phase\[0\] ch${channel}_phase\[1\]
+    }
+
+    set centre1 [expr {$core_x0 + $partition_channel + 1.5 * $partition_size + $partition_channel}]
+    set centre2 [expr {$centre1 + $partition_size + $partition_channel}]
+    set north {}
+    set west {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[lsearch -exact $placed $name] >= 0 || $name eq "VDD" || $name eq "VSS"} {
+            continue
+        }
+        if {[string match up_* $name]} {
+            lappend north $name
+        } else {
+            lappend west $name
+        }
+    }
+    set_io_pin_constraint -pin_names $north -region top:$centre1-$centre2
+    set strip_y [expr {$core_y0 + $partition_size}]
+    set_io_pin_constraint -pin_names $west -region left:$strip_y-$core_y1
+    place_pins -hor_layers M4 -ver_layers $pin_layer {*}$args
+}

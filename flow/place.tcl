@@ -1,0 +1,38 @@
+source flow/common.tcl
+source flow/scan.tcl
+load_stage 2_floorplan
+set_dont_use $dont_use_cells
+
+# GLOBAL PLACEMENT
+global_placement -skip_io -density $place_density
+place_level_pins
+global_placement -timing_driven -density $place_density
+
+# SCAN STITCH
+# The scan ports follow the chains, which did not exist when the pins were placed.
+stitch_scan_chains
+place_level_pins
+detailed_placement
+
+# REPAIR
+estimate_parasitics -placement
+# A wire from a port straight to a partition pin gets no buffer, which the
+# rows under the partitions could not hold.
+foreach net [pass_through_nets] {
+    $net setDoNotTouch 1
+}
+buffer_ports
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+hook place
+save_stage 3_place
+report_figures $report_dir/3_place.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/3_place_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/3_place_electrical.rpt
