@@ -1,4 +1,4 @@
-include = "signoff/nrb_top.limits.toml"
+include = ["signoff/nrb_top.limits.toml", "signoff/nrb_top.power.toml"]
 design = "designs/nrb_top.json"
 patience = 3
 
