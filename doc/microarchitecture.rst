@@ -130,14 +130,19 @@ Load
   rotate-back and merge path into the syndrome.
 
 Syndrome loop
-  One block column starts every core cycle. Stage 1 selects the four rows,
-  rotates each to the column's alignment and forms for every bit the
-  levels of the count (any, at least two, at least three, all four), held
-  in 512 flip-flops. Stage 2 selects the level that the threshold names,
+  One block column starts every core cycle. The ROM output for the column
+  is registered ahead, with the row offsets decoded one-hot. Stage 1
+  selects the four rows, rotates each to the column's alignment, forms for
+  every bit the levels of the count (any, at least two, at least three,
+  all four) and keeps only the level that the threshold names, in 512
+  flip-flops. Applying the threshold mask in stage 1 keeps its fan-out to
+  512 bits off stage 2. Stage 2 ORs the four levels into the flip vector,
   flips the slice read from the working copy, writes it back, rotates the
   flip vector back for each of the four rows and merges it. The working
   copy is read for column ``j`` one cycle before stage 1 so that its data
-  is registered in time for stage 2.
+  is registered in time for stage 2. During the load the assembled slice
+  enters the "any" level register, so it reaches the rows through the same
+  rotate-back and merge path.
 
 Stop
   A registered OR tree flags a zero syndrome. Columns that start before
