@@ -62,11 +62,18 @@ set div4_out [get_ports cmd_*]
 set_output_delay {*}$div4 -max $div4_budget $div4_out
 set_output_delay {*}$div4 -min 0 $div4_out
 
-# Scan pins carry no data in this mode. They are timed on core_clk with the
-# same budget as the core pins so that no port is left unconstrained.
+# SCAN PINS
+# The chains shift only in shift mode, whose constraints time these pins.
+# Here scan_en is 0 and the pins carry nothing, but a chain head or tail may
+# sit on any clock. They keep a delay on core_clk, so that every port has one,
+# and a loose bound of one scan_clk period in place of the clock relation.
 set scan_in [get_ports scan_in*]
 set scan_out [get_ports scan_out*]
 set_input_delay {*}$core -max $core_budget $scan_in
 set_input_delay {*}$core -min 0 $scan_in
 set_output_delay {*}$core -max $core_budget $scan_out
 set_output_delay {*}$core -min 0 $scan_out
+set_max_delay 10000 -ignore_clock_latency -from $scan_in    ;# chain inputs, used in shift mode only
+set_false_path -hold -from $scan_in                         ;# chain inputs, no hold check in this mode
+set_max_delay 10000 -ignore_clock_latency -to $scan_out     ;# chain outputs, used in shift mode only
+set_false_path -hold -to $scan_out                          ;# chain outputs, no hold check in this mode

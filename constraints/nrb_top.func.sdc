@@ -78,8 +78,11 @@ set_input_delay {*}$apb -min 0 $apb_in
 set_output_delay {*}$apb -max $apb_budget $apb_out
 set_output_delay {*}$apb -min 0 $apb_out
 
-# Scan pins carry no data in this mode. They are timed on core_clk at half
-# its period so that no port is left unconstrained.
+# SCAN PINS
+# The chains shift only in shift mode, whose constraints time these pins.
+# Here scan_en is 0 and the pins carry nothing, but a chain head or tail may
+# sit on any clock. They keep a delay on core_clk, so that every port has one,
+# and a loose bound of one scan_clk period in place of the clock relation.
 set scan_budget [expr {0.50 * $core_period}]
 set scan_in [get_ports scan_in*]
 set scan_out [get_ports scan_out*]
@@ -87,6 +90,10 @@ set_input_delay {*}$core -max $scan_budget $scan_in
 set_input_delay {*}$core -min 0 $scan_in
 set_output_delay {*}$core -max $scan_budget $scan_out
 set_output_delay {*}$core -min 0 $scan_out
+set_max_delay 10000 -ignore_clock_latency -from $scan_in    ;# chain inputs, used in shift mode only
+set_false_path -hold -from $scan_in                         ;# chain inputs, no hold check in this mode
+set_max_delay 10000 -ignore_clock_latency -to $scan_out     ;# chain outputs, used in shift mode only
+set_false_path -hold -to $scan_out                          ;# chain outputs, no hold check in this mode
 
 # PARTITION VIEWS
 # A partition's timing view has one clock pin, so its div2 and div4 pins come

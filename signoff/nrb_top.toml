@@ -51,12 +51,6 @@ modes = ["func"]
 output_pct = [0, 40]
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_pct = [0, 50]
-output_pct = [0, 50]
-
-[[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_pct = [0, 50]
