@@ -9,5 +9,6 @@ foreach lef [concat $cell_lefs $macro_lefs $level_lefs] {
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_place"}]
 read_def build/$level/$stage.def
 
-# Supply straps hide the cells, so they are left out.
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} build/$level/$stage.png
+# Supply straps hide the cells, so they are left out. Cells narrower than
+# a pixel are not drawn at all, hence the width of the top's picture.
+save_image -width $picture_width -display_option {Nets/Power false} -display_option {Nets/Ground false} build/$level/$stage.png

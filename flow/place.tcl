@@ -25,7 +25,10 @@ buffer_ports
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+
+# Threshold swaps are kept for after the clock tree. Left free here they took
+# SLVT from 15 % to 28 % of the partition's cells against a limit of 32 %.
+repair_timing -setup -skip_vt_swap
 detailed_placement
 check_placement
 
@@ -34,5 +37,5 @@ estimate_parasitics -placement
 hook place
 save_stage 3_place
 report_figures $report_dir/3_place.txt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/3_place_setup.rpt
+report_checks -path_delay max -group_path_count 3 -sort_by_slack -format full_clock_expanded > $report_dir/3_place_setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/3_place_electrical.rpt

@@ -7,6 +7,9 @@ set partition_names {}
 set level_lefs {}
 set level_libs {}
 
+# PICTURE
+set picture_width 700
+
 # LAYERS
 set signal_layers M2-M6
 set clock_layers M4-M6

@@ -9,6 +9,9 @@ set partition_names {nrb_chan}
 set level_lefs {build/nrb_chan/nrb_chan.lef}
 set level_libs {build/nrb_chan/nrb_chan_slow.lib}
 
+# PICTURE
+set picture_width 3400
+
 # LAYERS
 set signal_layers M2-M7
 set clock_layers M4-M7
