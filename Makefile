@@ -12,7 +12,7 @@ ABSTRACT_SOURCE ?= 3_place
 FLOW_COMMON := flow/platform.tcl flow/common.tcl
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
-.PHONY: all synth floorplan place abstract images check-floorplan clean-flow FORCE
+.PHONY: all synth floorplan place abstract images check-floorplan early clean-flow FORCE
 all: place
 
 design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
@@ -61,7 +61,9 @@ floorplan-$(1): $$($(1)_dir)/2_floorplan.odb
 place-$(1): $$($(1)_dir)/3_place.odb
 check-floorplan-$(1): $$($(1)_dir)/3_place.odb scripts/check_floorplan.tcl
 	LEVEL=$(1) SDC_FILE=$$($(1)_sdc) $$(PNR) scripts/check_floorplan.tcl
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) check-floorplan-$(1)
+early-$(1): $$($(1)_dir)/3_place.odb
+	signoff run signoff/$(1).toml --early $$($(1)_dir)/3_place.def
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) check-floorplan-$(1) early-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -70,19 +72,22 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
+early: $(foreach level,$(LEVELS),early-$(level))
 
 # PARTITION VIEWS
 build/nrb_chan/stamps/abstract: build/nrb_chan/$(ABSTRACT_SOURCE).odb constraints/nrb_chan.func.sdc \
 	    $(FLOW_COMMON) flow/abstract.tcl FORCE
 	$(call write_stamp,$(ABSTRACT_SOURCE))
 
-build/nrb_chan/nrb_chan.lef build/nrb_chan/nrb_chan_slow.lib: build/nrb_chan/stamps/abstract
+PARTITION_VIEWS := $(foreach corner,slow typical fast,build/nrb_chan/nrb_chan_$(corner).lib) build/nrb_chan/nrb_chan.lef
+
+$(PARTITION_VIEWS) &: build/nrb_chan/stamps/abstract
 	for corner in slow typical fast; do \
 	    LEVEL=nrb_chan STAGE=$(ABSTRACT_SOURCE) CORNER=$$corner SDC_FILE=constraints/nrb_chan.func.sdc \
 	        $(PNR) flow/abstract.tcl > build/nrb_chan/logs/abstract_$$corner.log 2>&1 || exit 1; \
 	done
 
-abstract: build/nrb_chan/nrb_chan.lef
+abstract: $(PARTITION_VIEWS)
 
 # PICTURES
 doc/images/%_placed.png: build/%/3_place.png
