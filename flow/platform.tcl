@@ -13,12 +13,9 @@ set vt_list {LVT RVT SLVT}
 
 proc cell_libs {corner} {
     global lib_dir vt_list
-    set stamp [dict create SS {211120 220122 211120 220123 211120} \
-                           FF {211120 220122 211120 220123 211120} \
-                           TT {211120 220122 211120 220123 211120}]
     set files {}
     foreach vt $vt_list {
-        foreach group {AO INVBUF OA SEQ SIMPLE} date [dict get $stamp $corner] {
+        foreach group {AO INVBUF OA SEQ SIMPLE} date {211120 220122 211120 220123 211120} {
             set name asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib
             if {$group ne "SEQ"} {
                 append name .gz
@@ -48,6 +45,4 @@ foreach tag {L R SL} {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFLQN* DHLx* DLLx*}
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
-set scan_cell SDFHx1_ASAP7_75t_L
 set lockup_cell DLLx1_ASAP7_75t_L
-set hold_buffer BUFx2_ASAP7_75t_L
