@@ -199,7 +199,13 @@ functional comparisons). The partition's port budgets are given there as
 its own limits. At the top the partition is a hardened macro with a view
 per corner, and the crossings are listed by scheme: the four handshake
 registers as synchronizers, the two held words as qualified data, and the
-two reset pins as resets in func mode.
+two reset pins as resets in func mode. The scan pins, which are bounded
+rather than timed in func mode, are listed as ``other`` in that mode.
+
+Two kinds of cell and pin are allowed in the final netlists, each with its
+reason: the lockup latches (``scan_lockup_*``) that layout puts where a
+chain passes from one clock tree to another, and at the top the APB write
+data bits 11 to 31, which no register field takes.
 
 Supply enters the top through the bump array above the block. VDD bumps
 stand every 50 um in both directions starting 25 um from the die corner,
@@ -218,7 +224,7 @@ Status
 
 ``signoff run --early`` passes (SIGNOFF PARTIAL, no failing check) on the
 placed layouts of both levels and on trial netlists, with the views of the
-partition at the top. The crossings check passed on a trial netlist of the
-top with the partitions replaced by stubs. Slack, clock latencies and the
+partition at the top. The crossings and structure checks pass on both
+placed layouts, with their scan chains stitched. Slack, clock latencies and the
 reference pins, the scan chains in shift mode and the IR drop at the bump
 points have not yet been judged, because no level has been routed.

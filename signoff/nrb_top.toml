@@ -93,3 +93,29 @@ from = ["presetn"]
 to = ["u_clkgen.apb_sync"]
 modes = ["func"]
 reason = "APB reset pin, asserted asynchronously and released through its two-flop synchronizer"
+
+# The scan pins carry nothing in func mode, where scan_en is 0, but a chain
+# may start or end on any clock, and the partitions' views do not show it.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func"]
+reason = "chain inputs, which shift only in shift mode"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "chain outputs, which shift only in shift mode"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that layout puts where a scan chain passes from one clock tree to another"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "APB write data above bit 10, which no register field takes"
