@@ -1,0 +1,1142 @@
+module nrb_tb;
+
+    timeunit 1ns;
+    timeprecision 1ps;
+
+    import nrb_tb_pkg::*;
+
+    // REGISTER MAP
+    localparam logic [11:0] ADDR_ID         = 12'h000;
+    localparam logic [11:0] ADDR_CTRL       = 12'h004;
+    localparam logic [11:0] ADDR_IRQ_STATUS = 12'h008;
+    localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h00C;
+    localparam logic [31:0] ID_VALUE        = 32'h4E52_4201;
+    localparam logic [31:0] CFG_RESET       = 32'h0000_030F;
+
+    localparam int COUNTER_STRAY  = 0;
+    localparam int COUNTER_SHORT  = 1;
+    localparam int COUNTER_UNRES  = 2;
+    localparam int COUNTER_LOST   = 3;
+    localparam int COUNTER_FRAMES = 4;
+    localparam int COUNTER_FAILED = 5;
+
+    function automatic logic [11:0] cfg_address(int channel);
+        return 12'h010 + 12'(4 * channel);
+    endfunction
+
+    function automatic logic [11:0] counter_address(int channel, int counter);
+        return 12'h040 + 12'(32 * channel) + 12'(4 * counter);
+    endfunction
+
+    // CLOCKS AND RESETS
+    logic core_clk = 1'b0;
+    logic pclk = 1'b0;
+    logic scan_clk = 1'b0;
+    logic rst_n = 1'b0;
+    logic presetn = 1'b0;
+
+    initial begin : core_clock
+        real period;
+        if (!$value$plusargs("period_ns=%f", period)) begin
+            period = 0.70922;
+        end
+        core_period_ns = period;
+        forever begin
+            #(period / 2.0);
+            core_clk = ~core_clk;
+        end
+    end
+
+    // pclk is offset by an odd fraction of a core cycle so that its edges drift against core_clk.
+    initial begin : apb_clock
+        #3.217;
+        forever begin
+            #(pclk_period_ns / 2.0);
+            pclk = ~pclk;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        cycle <= cycle + 1;
+    end
+
+    // DUT PORTS
+    logic [35:0]  scan_in = '0;
+    wire  [35:0]  scan_out;
+    wire  [31:0]  rx_data [CHANNELS];
+    wire          rx_sof [CHANNELS];
+    wire  [1:0]   rx_tag [CHANNELS];
+    wire          rx_valid [CHANNELS];
+    wire  [7:0]   cmd_data [CHANNELS];
+    wire          cmd_sof [CHANNELS];
+    wire          cmd_valid [CHANNELS];
+    wire  [1:0]   chan_phase [CHANNELS];
+    wire  [127:0] up_data;
+    wire  [1:0]   up_chan;
+    wire          up_sof;
+    wire          up_eof;
+    wire          up_valid;
+    wire          up_ready;
+    wire          up_phase;
+    logic         apb_psel = 1'b0;
+    logic         apb_penable = 1'b0;
+    logic         apb_pwrite = 1'b0;
+    logic [11:0]  apb_paddr = '0;
+    logic [31:0]  apb_pwdata = '0;
+    wire  [31:0]  apb_prdata;
+    wire          apb_pready;
+    wire          apb_pslverr;
+    wire          apb_irq;
+
+    nrb_top dut (
+        .core_clk      (core_clk),
+        .pclk          (pclk),
+        .scan_clk      (scan_clk),
+        .rst_n         (rst_n),
+        .presetn       (presetn),
+        .scan_mode     (1'b0),
+        .scan_en       (1'b0),
+        .scan_in       (scan_in),
+        .scan_out      (scan_out),
+        .ch0_rx_data   (rx_data[0]),
+        .ch0_rx_sof    (rx_sof[0]),
+        .ch0_rx_tag    (rx_tag[0]),
+        .ch0_rx_valid  (rx_valid[0]),
+        .ch0_cmd_data  (cmd_data[0]),
+        .ch0_cmd_sof   (cmd_sof[0]),
+        .ch0_cmd_valid (cmd_valid[0]),
+        .ch0_phase     (chan_phase[0]),
+        .ch1_rx_data   (rx_data[1]),
+        .ch1_rx_sof    (rx_sof[1]),
+        .ch1_rx_tag    (rx_tag[1]),
+        .ch1_rx_valid  (rx_valid[1]),
+        .ch1_cmd_data  (cmd_data[1]),
+        .ch1_cmd_sof   (cmd_sof[1]),
+        .ch1_cmd_valid (cmd_valid[1]),
+        .ch1_phase     (chan_phase[1]),
+        .ch2_rx_data   (rx_data[2]),
+        .ch2_rx_sof    (rx_sof[2]),
+        .ch2_rx_tag    (rx_tag[2]),
+        .ch2_rx_valid  (rx_valid[2]),
+        .ch2_cmd_data  (cmd_data[2]),
+        .ch2_cmd_sof   (cmd_sof[2]),
+        .ch2_cmd_valid (cmd_valid[2]),
+        .ch2_phase     (chan_phase[2]),
+        .ch3_rx_data   (rx_data[3]),
+        .ch3_rx_sof    (rx_sof[3]),
+        .ch3_rx_tag    (rx_tag[3]),
+        .ch3_rx_valid  (rx_valid[3]),
+        .ch3_cmd_data  (cmd_data[3]),
+        .ch3_cmd_sof   (cmd_sof[3]),
+        .ch3_cmd_valid (cmd_valid[3]),
+        .ch3_phase     (chan_phase[3]),
+        .up_data       (up_data),
+        .up_chan       (up_chan),
+        .up_sof        (up_sof),
+        .up_eof        (up_eof),
+        .up_valid      (up_valid),
+        .up_ready      (up_ready),
+        .up_phase      (up_phase),
+        .apb_psel      (apb_psel),
+        .apb_penable   (apb_penable),
+        .apb_pwrite    (apb_pwrite),
+        .apb_paddr     (apb_paddr),
+        .apb_pwdata    (apb_pwdata),
+        .apb_prdata    (apb_prdata),
+        .apb_pready    (apb_pready),
+        .apb_pslverr   (apb_pslverr),
+        .apb_irq       (apb_irq)
+    );
+
+    // NEIGHBOURS
+    for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_phy
+        nrb_tb_phy #(
+            .CHANNEL (channel)
+        ) u_phy (
+            .core_clk  (core_clk),
+            .dut_phase (chan_phase[channel]),
+            .cmd_data  (cmd_data[channel]),
+            .cmd_sof   (cmd_sof[channel]),
+            .cmd_valid (cmd_valid[channel]),
+            .rx_data   (rx_data[channel]),
+            .rx_sof    (rx_sof[channel]),
+            .rx_tag    (rx_tag[channel]),
+            .rx_valid  (rx_valid[channel])
+        );
+    end
+
+    nrb_tb_sink u_sink (
+        .core_clk (core_clk),
+        .up_phase (up_phase),
+        .up_data  (up_data),
+        .up_chan  (up_chan),
+        .up_sof   (up_sof),
+        .up_eof   (up_eof),
+        .up_valid (up_valid),
+        .up_ready (up_ready)
+    );
+
+    // RUN SETTINGS
+    longint watchdog = 400000;
+    string  test_name = "workload";
+
+    // RESET WINDOW BOOKKEEPING
+    always @(posedge core_clk) begin
+        if (cycle == reset_rise + REALIGN_DELAY) begin
+            started <= 1'b1;
+            for (int channel = 0; channel < CHANNELS; channel++) begin
+                clear_records(channel);
+                mask_before[channel] = mask_now[channel];
+            end
+        end
+        if (cycle == watchdog) begin
+            error("watchdog: the run did not end in time");
+            $display("BENCH FAIL");
+            $finish;
+        end
+    end
+
+    // DIVIDER PHASE
+    // Each neighbour compares its own divider with the outputs. This adds that the five counts agree.
+    always @(posedge core_clk) begin
+        if (phase_checked() || (started && cycle == reset_rise + REALIGN_DELAY)) begin
+            for (int channel = 1; channel < CHANNELS; channel++) begin
+                if (chan_phase[channel] !== chan_phase[0]) begin
+                    error($sformatf("ch%0d_phase is %0d, ch0_phase is %0d", channel, chan_phase[channel], chan_phase[0]));
+                end
+            end
+            if (up_phase !== ~chan_phase[0][0]) begin
+                error($sformatf("up_phase %b with ch0_phase %0d", up_phase, chan_phase[0]));
+            end
+        end
+    end
+
+    // APB READY AFTER PRESETN
+    int  apb_edges_in_reset = 0;
+    int  apb_edges_after_release = 0;
+    bit  apb_started = 0;
+
+    always @(posedge pclk) begin
+        if (!presetn) begin
+            if (apb_started && apb_edges_in_reset > 0 && apb_pready !== 1'b0) begin
+                error("apb_pready high while presetn is low");
+            end
+            apb_edges_in_reset++;
+            apb_edges_after_release = 0;
+        end else begin
+            apb_edges_after_release++;
+            apb_edges_in_reset = 0;
+            if (apb_edges_after_release <= 3 && apb_pready !== 1'b0) begin
+                error($sformatf("apb_pready high before the third pclk edge after presetn (edge %0d)",
+                                apb_edges_after_release));
+            end
+            apb_started = 1;
+        end
+    end
+
+    // APB MASTER
+    task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit slverr);
+        int waits = 0;
+        @(posedge pclk);
+        apb_psel <= 1'b1;
+        apb_penable <= 1'b0;
+        apb_pwrite <= write;
+        apb_paddr <= address;
+        apb_pwdata <= wdata;
+        @(posedge pclk);
+        apb_penable <= 1'b1;
+        @(posedge pclk);
+        while (apb_pready !== 1'b1 && waits < 16) begin
+            waits++;
+            @(posedge pclk);
+        end
+        if (waits > 0) begin
+            error($sformatf("APB access to 0x%03h (write %b) took %0d wait states", address, write, waits));
+        end
+        rdata = apb_prdata;
+        slverr = apb_pslverr;
+        apb_psel <= 1'b0;
+        apb_penable <= 1'b0;
+    endtask
+
+    task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+        logic [31:0] unused;
+        bit slverr;
+        apb_access(1'b1, address, data, unused, slverr);
+        if (slverr !== 1'b0) begin
+            error($sformatf("APB write of 0x%03h: apb_pslverr %b", address, slverr));
+        end
+    endtask
+
+    task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+        bit slverr;
+        apb_access(1'b0, address, 32'd0, data, slverr);
+        if (slverr !== 1'b0) begin
+            error($sformatf("APB read of 0x%03h: apb_pslverr %b", address, slverr));
+        end
+    endtask
+
+    task automatic check_register(input logic [11:0] address, input logic [31:0] wanted, input string name);
+        logic [31:0] value;
+        read_register(address, value);
+        if (value !== wanted) begin
+            error($sformatf("%s (0x%03h) reads 0x%08h, expected 0x%08h", name, address, value, wanted));
+        end
+    endtask
+
+    task automatic check_slverr(input bit write, input logic [11:0] address);
+        logic [31:0] value;
+        bit slverr;
+        apb_access(write, address, 32'hFFFF_FFFF, value, slverr);
+        if (slverr !== 1'b1) begin
+            error($sformatf("APB access to 0x%03h (write %b): no apb_pslverr", address, write));
+        end
+        if (!write && value !== 32'd0) begin
+            error($sformatf("APB read of 0x%03h with apb_pslverr returned 0x%08h", address, value));
+        end
+    endtask
+
+    // WAITING
+    task automatic wait_cycles(input int count);
+        repeat (count) @(posedge core_clk);
+    endtask
+
+    task automatic wait_pclk(input int count);
+        repeat (count) @(posedge pclk);
+    endtask
+
+    task automatic wait_commands(input int channel, input int count, input int limit);
+        longint deadline = cycle + limit;
+        while (commands_sent[channel] < count) begin
+            @(posedge core_clk);
+            if (cycle > deadline) begin
+                error($sformatf("channel %0d sent %0d commands, expected %0d", channel, commands_sent[channel], count));
+                return;
+            end
+        end
+    endtask
+
+    task automatic wait_all_commands(input int count, input int limit);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            if (enable_now[channel]) begin
+                wait_commands(channel, count, limit);
+            end
+        end
+    endtask
+
+    task automatic wait_frames(input int channel, input int count, input int limit);
+        longint deadline = cycle + limit;
+        while (frames_seen[channel] < count) begin
+            @(posedge core_clk);
+            if (cycle > deadline) begin
+                error($sformatf("channel %0d sent %0d frames, expected %0d", channel, frames_seen[channel], count));
+                return;
+            end
+        end
+    endtask
+
+    function automatic bit drained();
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            if (phy_busy[channel] || expected[channel].size() > 0 || frame_open[channel]) begin
+                return 0;
+            end
+        end
+        return 1;
+    endfunction
+
+    task automatic wait_drained(input int limit);
+        longint deadline = cycle + limit;
+        while (!drained()) begin
+            @(posedge core_clk);
+            if (cycle > deadline) begin
+                for (int channel = 0; channel < CHANNELS; channel++) begin
+                    for (int index = 0; index < expected[channel].size(); index++) begin
+                        error($sformatf("channel %0d: no frame for sequence number %0d", channel,
+                                        expected[channel][index].seq));
+                    end
+                end
+                return;
+            end
+        end
+        wait_cycles(600);
+    endtask
+
+    task automatic wait_reset_done();
+        while (!(started && cycle >= reset_rise + RESET_SEQUENCE + RELEASE_SLACK)) begin
+            @(posedge core_clk);
+        end
+    endtask
+
+    // CONFIGURATION
+    logic [3:0] shadow_enable = 4'd0;
+
+    function automatic longint copy_deadline();
+        return cycle + pclk_to_core(CONFIG_COPY_PCLK) + 8;
+    endfunction
+
+    task automatic set_enable(input logic [3:0] enable);
+        write_register(ADDR_CTRL, {28'd0, enable});
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            if (shadow_enable[channel] && !enable[channel]) begin
+                enable_grace[channel] = copy_deadline();
+            end
+            enable_now[channel] = enable[channel];
+        end
+        shadow_enable = enable;
+    endtask
+
+    task automatic set_config(input int channel, input logic [3:0] mask, input logic [2:0] threshold);
+        write_register(cfg_address(channel), {21'd0, threshold, 4'd0, mask});
+        mask_before[channel] = mask_now[channel];
+        mask_now[channel] = mask;
+        mask_grace[channel] = copy_deadline();
+        if (mask == 4'd0) begin
+            enable_grace[channel] = copy_deadline();
+        end
+    endtask
+
+    task automatic start_traffic(input logic [3:0] enable);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            set_config(channel, 4'hF, 3'd3);
+        end
+        set_enable(enable);
+    endtask
+
+    // The APB side returns to reset values with presetn, and the core side follows within a copy.
+    function automatic void apb_side_reset(longint release_cycle);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            if (enable_now[channel] || enable_grace[channel] > cycle) begin
+                enable_grace[channel] = release_cycle + pclk_to_core(CONFIG_COPY_PCLK) + 8;
+            end
+            enable_now[channel] = 0;
+            mask_before[channel] = mask_now[channel];
+            mask_now[channel] = 4'hF;
+            mask_grace[channel] = enable_grace[channel];
+        end
+        shadow_enable = 4'd0;
+    endfunction
+
+    // RESETS
+    task automatic assert_core_reset(input real fraction);
+        @(posedge core_clk);
+        #(fraction * core_period_ns);
+        rst_n = 1'b0;
+        reset_fall = cycle;
+        reset_rise = NEVER;
+    endtask
+
+    task automatic release_core_reset(input real fraction);
+        @(posedge core_clk);
+        #(fraction * core_period_ns);
+        rst_n = 1'b1;
+        reset_rise = cycle;
+    endtask
+
+    // The low time is length core cycles plus the difference of the two fractions, so rise follows fall.
+    task automatic core_reset(input int length, input real fall_fraction, input real rise_fraction);
+        assert_core_reset(fall_fraction);
+        repeat (length - 1) @(posedge core_clk);
+        release_core_reset(rise_fraction);
+    endtask
+
+    task automatic assert_apb_reset();
+        @(posedge pclk);
+        #1.3;
+        presetn = 1'b0;
+    endtask
+
+    task automatic release_apb_reset();
+        @(posedge pclk);
+        #2.1;
+        presetn = 1'b1;
+        apb_side_reset(cycle);
+    endtask
+
+    task automatic apb_reset(input int length);
+        assert_apb_reset();
+        repeat (length - 1) @(posedge pclk);
+        release_apb_reset();
+        wait_pclk(3);
+    endtask
+
+    // COUNTERS AND INTERRUPTS
+    task automatic check_counters();
+        logic [31:0] value;
+        int          wanted;
+        wait_pclk(STATUS_COPY_PCLK + 4);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            read_register(counter_address(channel, COUNTER_STRAY), value);
+            if (value < stray_low[channel] || value > stray_high[channel]) begin
+                error($sformatf("CH%0d_STRAY reads %0d, expected %0d to %0d", channel, value,
+                                stray_low[channel], stray_high[channel]));
+            end else if (stray_low[channel] != stray_high[channel]) begin
+                $display("CH%0d_STRAY reads %0d of %0d to %0d", channel, value, stray_low[channel], stray_high[channel]);
+            end
+            wanted = short_count[channel];
+            check_register(counter_address(channel, COUNTER_SHORT), wanted, $sformatf("CH%0d_SHORT", channel));
+            wanted = unreserved_count[channel];
+            check_register(counter_address(channel, COUNTER_UNRES), wanted, $sformatf("CH%0d_UNRES", channel));
+            wanted = lost_count[channel];
+            check_register(counter_address(channel, COUNTER_LOST), wanted, $sformatf("CH%0d_LOST", channel));
+            wanted = frames_seen[channel];
+            check_register(counter_address(channel, COUNTER_FRAMES), wanted, $sformatf("CH%0d_FRAMES", channel));
+            wanted = failed_seen[channel];
+            check_register(counter_address(channel, COUNTER_FAILED), wanted, $sformatf("CH%0d_FAILED", channel));
+        end
+    endtask
+
+    task automatic check_irq(input logic [7:0] status, input logic [7:0] enable);
+        check_register(ADDR_IRQ_STATUS, {24'd0, status}, "IRQ_STATUS");
+        wait_pclk(2);
+        if (apb_irq !== |(status & enable)) begin
+            error($sformatf("apb_irq %b with IRQ_STATUS 0x%02h and IRQ_ENABLE 0x%02h", apb_irq, status, enable));
+        end
+    endtask
+
+    // Stray beats sent during a core reset are ignored; counting starts at the first div2 edge after the sequence.
+    task automatic check_reset_strays(input int channel);
+        logic [31:0] value;
+        int most = 0;
+        int least = 0;
+        for (int index = 0; index < reset_stray_edges[channel].size(); index++) begin
+            if (reset_stray_edges[channel][index] >= reset_rise + RESET_SEQUENCE) begin
+                most++;
+            end
+            if (reset_stray_edges[channel][index] > reset_rise + RESET_SEQUENCE + RELEASE_SLACK) begin
+                least++;
+            end
+        end
+        read_register(counter_address(channel, COUNTER_STRAY), value);
+        $display("channel %0d: %0d of %0d stray beats counted around a core reset", channel, value,
+                 reset_stray_edges[channel].size());
+        if (value < least || value > most) begin
+            error($sformatf("channel %0d: %0d stray beats counted around a core reset, expected %0d to %0d",
+                            channel, value, least, most));
+        end
+        reset_stray_edges[channel].delete();
+    endtask
+
+    // RATE FIGURES
+    function automatic real channel_interval(int channel, int first, int last);
+        if (first_beats[channel].size() <= last) begin
+            error($sformatf("channel %0d: only %0d codewords started, the window needs %0d",
+                            channel, first_beats[channel].size(), last + 1));
+            return 0.0;
+        end
+        return real'(first_beats[channel][last] - first_beats[channel][first]) / real'(last - first);
+    endfunction
+
+    function automatic real worst_interval(int first, int last);
+        real worst = 0.0;
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            real interval = channel_interval(channel, first, last);
+            $display("channel %0d: %0.1f core cycles per codeword over codewords %0d to %0d",
+                     channel, interval, first, last);
+            if (interval > worst) begin
+                worst = interval;
+            end
+        end
+        return worst;
+    endfunction
+
+    function automatic real mean_iterations(int first, int last);
+        int total = 0;
+        int count = 0;
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            for (int ordinal = first; ordinal < last; ordinal++) begin
+                if (frame_iterations[channel][ordinal] < 0) begin
+                    error($sformatf("channel %0d: no frame for codeword %0d", channel, ordinal));
+                end else begin
+                    total += frame_iterations[channel][ordinal];
+                    count++;
+                end
+            end
+        end
+        return (count > 0) ? real'(total) / real'(count) : 0.0;
+    endfunction
+
+    // VECTOR SETS
+    task automatic use_set(input string name, input int low_latency, input int high_latency);
+        load_set(name);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            vector_order[channel] = channel_vectors[channel];
+            latency_min[channel] = low_latency;
+            latency_max[channel] = high_latency;
+        end
+    endtask
+
+    // Codewords answered in turn from a list of iteration counts, taken from a channel's own vectors.
+    function automatic void order_by_iterations(int channel, int pattern[$]);
+        int pool[$] = channel_vectors[channel];
+        vector_order[channel].delete();
+        foreach (pattern[step]) begin
+            int found = -1;
+            foreach (pool[index]) begin
+                if (found < 0 && vector_iterations[pool[index]] == pattern[step]) begin
+                    found = index;
+                end
+            end
+            if (found < 0) begin
+                pool = channel_vectors[channel];
+                foreach (pool[index]) begin
+                    if (found < 0 && vector_iterations[pool[index]] == pattern[step]) begin
+                        found = index;
+                    end
+                end
+            end
+            if (found < 0) begin
+                error($sformatf("channel %0d: set %s has no codeword of %0d iterations", channel, set_name, pattern[step]));
+                return;
+            end
+            vector_order[channel].push_back(pool[found]);
+            pool.delete(found);
+        end
+    endfunction
+
+    // RATE RUNS
+    task automatic rate_run(input int first, input int last, input string figure, input bit limited);
+        real interval;
+        start_traffic(4'hF);
+        wait_all_commands(last + 1, 40 * 1024 * (last + 1));
+        set_enable(4'h0);
+        wait_drained(60000);
+        interval = worst_interval(first, last);
+        $display("FIGURE %s %0.1f", figure, interval);
+        if (limited && interval > 1024.0) begin
+            error($sformatf("a channel took %0.1f core cycles per codeword, more than 1024", interval));
+        end
+        check_counters();
+    endtask
+
+    task automatic test_workload();
+        real iterations;
+        use_set("workload", PHY_LATENCY_MAX, PHY_LATENCY_MAX);
+        rate_run(4, 16, "channel_interval_cycles", 1);
+        iterations = mean_iterations(4, 16);
+        $display("FIGURE workload_iterations %0.2f", iterations);
+    endtask
+
+    task automatic test_failures();
+        use_set("failures", PHY_LATENCY_MAX, PHY_LATENCY_MAX);
+        rate_run(3, 11, "failure_interval_cycles", 0);
+    endtask
+
+    task automatic test_diemix();
+        use_set("diemix", PHY_LATENCY_MAX, PHY_LATENCY_MAX);
+        rate_run(4, 16, "diemix_interval_cycles", 1);
+    endtask
+
+    // Decodes of 14 and 12 iterations in turn: every pair reaches the permitted 26.
+    task automatic test_worstorder();
+        int pattern[$] = '{14, 12, 14, 12, 14, 12, 14, 12, 14, 12, 14, 12};
+        use_set("workload", PHY_LATENCY_MAX, PHY_LATENCY_MAX);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            order_by_iterations(channel, pattern);
+        end
+        rate_run(4, 16, "worstorder_interval_cycles", 1);
+    endtask
+
+    // BACK-PRESSURE
+    task automatic test_backpressure();
+        use_set("random", 0, PHY_LATENCY_MAX);
+        order_checked = 0;
+        ready_mode = READY_STRETCH;
+        ready_low_min = 300;
+        ready_low_max = 1000;
+        ready_high_min = 100;
+        ready_high_max = 400;
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            gap_percent[channel] = 5 * channel;
+        end
+        start_traffic(4'hF);
+        wait_all_commands(6, 200000);
+
+        ready_mode = READY_RANDOM;
+        ready_percent = 40;
+        wait_all_commands(10, 200000);
+        set_enable(4'h0);
+        wait_drained(200000);
+        check_counters();
+    endtask
+
+    // APB REGISTERS
+    task automatic test_apb();
+        logic [31:0] value;
+        int          set_count;
+        logic [11:0] bad_addresses[$] = '{12'h001, 12'h002, 12'h003, 12'h005, 12'h00D, 12'h012, 12'h020,
+                                         12'h024, 12'h03C, 12'h058, 12'h05C, 12'h0B8, 12'h0C0, 12'h100,
+                                         12'h7FC, 12'hFFC};
+        use_set("basic", 0, PHY_LATENCY_MAX);
+
+        // reset values
+        check_register(ADDR_ID, ID_VALUE, "ID");
+        check_register(ADDR_CTRL, 32'd0, "CTRL");
+        check_register(ADDR_IRQ_STATUS, 32'd0, "IRQ_STATUS");
+        check_register(ADDR_IRQ_ENABLE, 32'd0, "IRQ_ENABLE");
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            check_register(cfg_address(channel), CFG_RESET, $sformatf("CH%0d_CFG", channel));
+            for (int counter = COUNTER_STRAY; counter <= COUNTER_FAILED; counter++) begin
+                check_register(counter_address(channel, counter), 32'd0, $sformatf("CH%0d counter %0d", channel, counter));
+            end
+        end
+
+        // read-write fields
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            write_register(cfg_address(channel), 32'hFFFF_FFFF);
+            check_register(cfg_address(channel), 32'h0000_070F, $sformatf("CH%0d_CFG", channel));
+            set_config(channel, 4'h0, 3'd3);
+            check_register(cfg_address(channel), 32'h0000_0300, $sformatf("CH%0d_CFG", channel));
+        end
+        write_register(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
+        check_register(ADDR_IRQ_ENABLE, 32'h0000_00FF, "IRQ_ENABLE");
+        write_register(ADDR_IRQ_ENABLE, 32'h0000_00A5);
+        check_register(ADDR_IRQ_ENABLE, 32'h0000_00A5, "IRQ_ENABLE");
+        write_register(ADDR_IRQ_ENABLE, 32'd0);
+
+        // Enabled channels with no die send nothing.
+        write_register(ADDR_CTRL, 32'hFFFF_FFFF);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            enable_now[channel] = 1;
+        end
+        shadow_enable = 4'hF;
+        check_register(ADDR_CTRL, 32'h0000_000F, "CTRL");
+        wait_pclk(60);
+        set_enable(4'h0);
+        check_register(ADDR_CTRL, 32'd0, "CTRL");
+
+        // read-only and write-one-to-clear registers
+        write_register(ADDR_ID, 32'hFFFF_FFFF);
+        check_register(ADDR_ID, ID_VALUE, "ID");
+        write_register(ADDR_IRQ_STATUS, 32'hFFFF_FFFF);
+        check_register(ADDR_IRQ_STATUS, 32'd0, "IRQ_STATUS");
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            for (int counter = COUNTER_STRAY; counter <= COUNTER_FAILED; counter++) begin
+                write_register(counter_address(channel, counter), 32'hFFFF_FFFF);
+            end
+        end
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            for (int counter = COUNTER_STRAY; counter <= COUNTER_FAILED; counter++) begin
+                check_register(counter_address(channel, counter), 32'd0, $sformatf("CH%0d counter %0d", channel, counter));
+            end
+        end
+
+        // addresses outside the map or not word aligned
+        foreach (bad_addresses[index]) begin
+            check_slverr(1'b0, bad_addresses[index]);
+            check_slverr(1'b1, bad_addresses[index]);
+        end
+        check_register(ADDR_CTRL, 32'd0, "CTRL");
+        check_register(ADDR_IRQ_ENABLE, 32'd0, "IRQ_ENABLE");
+        check_register(cfg_address(0), 32'h0000_0300, "CH0_CFG");
+        check_register(ADDR_IRQ_STATUS, 32'd0, "IRQ_STATUS");
+
+        // traffic with interrupts
+        write_register(ADDR_IRQ_ENABLE, 32'h0000_00FF);
+        start_traffic(4'hF);
+
+        // Channel 1 takes threshold 7 for codewords 2 and 3: the write lands while codeword 1 decodes.
+        raw_first[1] = 2;
+        raw_last[1] = 3;
+        wait_first_beat(1, 2);
+        set_config(1, 4'hF, 3'd7);
+        wait_first_beat(1, 4);
+        set_config(1, 4'hF, 3'd3);
+
+        // Channel 2 stops after its fourth command and starts again.
+        wait_commands(2, 4, 100000);
+        set_enable(4'b1011);
+        wait_cycles(6000);
+        set_enable(4'b1111);
+
+        // Channel 3 turns to dies 1 and 3, then to die 2 alone.
+        wait_commands(3, 3, 100000);
+        set_config(3, 4'b1010, 3'd3);
+        wait_commands(3, 6, 100000);
+        set_config(3, 4'b0100, 3'd3);
+
+        wait_all_commands(8, 200000);
+        set_enable(4'h0);
+        wait_drained(100000);
+        check_counters();
+
+        // Every channel has sent a failed frame.
+        wait_pclk(STATUS_COPY_PCLK);
+        check_irq(8'h0F, 8'hFF);
+        write_register(ADDR_IRQ_STATUS, 32'h0000_0005);
+        check_irq(8'h0A, 8'hFF);
+        write_register(ADDR_IRQ_ENABLE, 32'h0000_00F5);
+        check_irq(8'h0A, 8'hF5);
+        write_register(ADDR_IRQ_STATUS, 32'h0000_000A);
+        check_irq(8'h00, 8'hF5);
+
+        // A clear that meets a new drop event must leave the bit set.
+        stray_stream[0] = 1;
+        set_count = 0;
+        for (int attempt = 0; attempt < 24; attempt++) begin
+            write_register(ADDR_IRQ_STATUS, 32'h0000_0010);
+            read_register(ADDR_IRQ_STATUS, value);
+            set_count += value[4];
+            wait_pclk(attempt % 5);
+        end
+        $display("IRQ_STATUS bit 4 read back set after %0d of 24 clears during drop events", set_count);
+        wait_pclk(2 * STATUS_COPY_PCLK);
+        stray_stream[0] = 0;
+        wait_pclk(2 * STATUS_COPY_PCLK);
+        check_irq(8'h10, 8'hF5);
+        write_register(ADDR_IRQ_STATUS, 32'h0000_0010);
+        wait_pclk(2 * STATUS_COPY_PCLK);
+        check_irq(8'h00, 8'hF5);
+        check_counters();
+    endtask
+
+    task automatic wait_first_beat(input int channel, input int ordinal);
+        longint deadline = cycle + 100000;
+        while (first_beats[channel].size() <= ordinal) begin
+            @(posedge core_clk);
+            if (cycle > deadline) begin
+                error($sformatf("channel %0d: codeword %0d never started", channel, ordinal));
+                return;
+            end
+        end
+    endtask
+
+    // DROPS
+    task automatic plan_fault(input int channel, input int ordinal, input fault_t kind, input int amount);
+        fault_kind[channel][ordinal] = kind;
+        fault_amount[channel][ordinal] = amount;
+    endtask
+
+    task automatic test_drops();
+        use_set("random", 0, PHY_LATENCY_MAX);
+
+        // stray, long and short codewords
+        stray_before[0][0] = 37;
+        plan_fault(0, 1, FAULT_LONG, 5);
+        plan_fault(0, 2, FAULT_SHORT, 300);
+        stray_before[0][4] = 3;
+        plan_fault(0, 5, FAULT_SHORT, 400);
+        plan_fault(0, 7, FAULT_LONG, 1);
+
+        // tags and missing first beats
+        plan_fault(1, 1, FAULT_UNKNOWN_TAG, 0);
+        plan_fault(1, 3, FAULT_NO_SOF, 0);
+        plan_fault(1, 5, FAULT_YOUNGER_TAG, 0);
+
+        // Three missing codewords hold every buffer until the first reservation times out.
+        plan_fault(2, 1, FAULT_MISSING, 0);
+        plan_fault(2, 2, FAULT_MISSING, 0);
+        plan_fault(2, 3, FAULT_MISSING, 0);
+        idle_noise[2] = 1;
+
+        // three drops of different kinds in a row
+        plan_fault(3, 1, FAULT_SHORT, 100);
+        plan_fault(3, 2, FAULT_UNKNOWN_TAG, 0);
+        plan_fault(3, 3, FAULT_MISSING, 0);
+        plan_fault(3, 4, FAULT_LONG, 600);
+        gap_percent[3] = 20;
+
+        write_register(ADDR_IRQ_ENABLE, 32'h0000_00F0);
+        start_traffic(4'hF);
+        wait_all_commands(12, 200000);
+        set_enable(4'h0);
+        wait_drained(100000);
+        check_counters();
+        check_irq(8'hF0, 8'hF0);
+    endtask
+
+    // CORE RESET
+    task automatic wait_upstream_transfer(input int limit);
+        longint deadline = cycle + limit;
+        do begin
+            @(posedge core_clk);
+            if (cycle > deadline) begin
+                error("no upstream transfer to reset in");
+                return;
+            end
+        end while (!(up_valid === 1'b1 && up_ready === 1'b1 && up_sof === 1'b0 && up_eof === 1'b0));
+    endtask
+
+    task automatic wait_command_start(input int channel, input int limit);
+        longint deadline = cycle + limit;
+        do begin
+            @(posedge core_clk);
+            if (cycle > deadline) begin
+                error($sformatf("channel %0d sent no command to reset in", channel));
+                return;
+            end
+        end while (!(cmd_valid[channel] === 1'b1 && cmd_sof[channel] === 1'b1));
+    endtask
+
+    task automatic settle_after_reset(input int frames);
+        wait_reset_done();
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            if (enable_now[channel]) begin
+                wait_frames(channel, frames, 60000);
+            end
+        end
+    endtask
+
+    task automatic test_reset_core();
+        use_set("random", 0, PHY_LATENCY_MAX);
+        write_register(ADDR_IRQ_ENABLE, 32'h0000_00FF);
+        start_traffic(4'hF);
+        wait_all_commands(3, 20000);
+
+        // Upstream beats in flight with up_ready high, and stray beats through the reset.
+        for (int step = 0; step < 4; step++) begin
+            wait_upstream_transfer(40000);
+            wait_cycles(step);
+            for (int channel = 0; channel < CHANNELS; channel++) begin
+                stray_in_reset[channel] = (step == 3);
+            end
+            core_reset(4, 0.1 + 0.2 * step, 0.15 + 0.2 * step);
+            settle_after_reset(1);
+        end
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            stray_in_reset[channel] = 0;
+            check_reset_strays(channel);
+        end
+
+        // each core cycle of a command
+        for (int offset = 0; offset < 16; offset++) begin
+            wait_command_start(1, 20000);
+            wait_cycles(offset);
+            core_reset(4, 0.3, 0.6);
+            wait_reset_done();
+        end
+        settle_after_reset(2);
+
+        // A configuration copy cut by the reset completes after it.
+        for (int offset = 0; offset < 10; offset++) begin
+            set_config(0, (offset % 2 == 0) ? 4'b0011 : 4'b1100, 3'd3);
+            wait_pclk(offset);
+            #(0.37 * offset);
+            core_reset(4, 0.5, 0.9);
+            wait_reset_done();
+            wait_commands(0, 3, 20000);
+        end
+        set_config(0, 4'hF, 3'd3);
+
+        // APB accesses during a long reset and in the first cycle after it
+        wait_all_commands(2, 20000);
+        assert_core_reset(0.45);
+        wait_pclk(2);
+        check_register(ADDR_ID, ID_VALUE, "ID");
+        check_register(ADDR_CTRL, 32'h0000_000F, "CTRL");
+        check_register(cfg_address(0), CFG_RESET, "CH0_CFG");
+        wait_cycles(300);
+        release_core_reset(0.7);
+        wait_cycles(RESET_SEQUENCE);
+        check_register(ADDR_ID, ID_VALUE, "ID");
+        set_config(2, 4'b0101, 3'd3);
+        wait_pclk(STATUS_COPY_PCLK);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            check_register(counter_address(channel, COUNTER_FRAMES), 32'd0, $sformatf("CH%0d_FRAMES", channel));
+        end
+        settle_after_reset(3);
+
+        set_enable(4'h0);
+        wait_drained(100000);
+        check_counters();
+    endtask
+
+    // APB RESET
+    task automatic test_reset_apb();
+        logic [31:0] value;
+        bit          slverr;
+        use_set("random", 0, PHY_LATENCY_MAX);
+        start_traffic(4'hF);
+        wait_all_commands(3, 20000);
+
+        // Minimum length mid-traffic, then a read in the first access the specification allows.
+        assert_apb_reset();
+        wait_pclk(1);
+        release_apb_reset();
+        wait_pclk(1);
+        apb_access(1'b0, ADDR_ID, 32'd0, value, slverr);
+        if (value !== ID_VALUE || slverr !== 1'b0) begin
+            error($sformatf("first read after presetn returned 0x%08h, apb_pslverr %b", value, slverr));
+        end
+        check_register(ADDR_CTRL, 32'd0, "CTRL");
+        check_register(ADDR_IRQ_ENABLE, 32'd0, "IRQ_ENABLE");
+        check_register(ADDR_IRQ_STATUS, 32'd0, "IRQ_STATUS");
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            check_register(cfg_address(channel), CFG_RESET, $sformatf("CH%0d_CFG", channel));
+        end
+        if (apb_irq !== 1'b0) begin
+            error("apb_irq high after presetn");
+        end
+
+        // Codewords already commanded are decoded and framed, and the counters survive.
+        wait_drained(60000);
+        check_counters();
+
+        // Traffic resumes with the sequence numbers where they stopped.
+        start_traffic(4'hF);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            wait_commands(channel, commands_sent[channel] + 3, 20000);
+        end
+
+        // A transfer held through a long reset is not answered.
+        assert_apb_reset();
+        apb_psel <= 1'b1;
+        apb_paddr <= ADDR_ID;
+        apb_pwrite <= 1'b0;
+        wait_pclk(1);
+        apb_penable <= 1'b1;
+        wait_pclk(16);
+        apb_psel <= 1'b0;
+        apb_penable <= 1'b0;
+        wait_pclk(2);
+        release_apb_reset();
+        wait_pclk(3);
+        check_register(ADDR_CTRL, 32'd0, "CTRL");
+        wait_drained(60000);
+
+        // A configuration copy cut by presetn leaves the reset configuration on the core side.
+        for (int offset = 0; offset < 6; offset++) begin
+            start_traffic(4'h1);
+            set_config(0, 4'b0101, 3'd3);
+            wait_pclk(offset);
+            apb_reset(2);
+            set_enable(4'h1);
+            wait_commands(0, commands_sent[0] + 5, 20000);
+        end
+
+        set_enable(4'h0);
+        wait_drained(60000);
+        check_counters();
+    endtask
+
+    // BOTH RESETS
+    task automatic restart_after_both();
+        wait_reset_done();
+        wait_pclk(3);
+        check_register(ADDR_CTRL, 32'd0, "CTRL");
+        check_register(cfg_address(3), CFG_RESET, "CH3_CFG");
+        start_traffic(4'hF);
+        settle_after_reset(2);
+    endtask
+
+    task automatic test_reset_both();
+        use_set("random", 0, PHY_LATENCY_MAX);
+        start_traffic(4'hF);
+        wait_all_commands(3, 20000);
+
+        // together, at the minimum length of the slower domain
+        fork
+            core_reset(30, 0.2, 0.4);
+            apb_reset(2);
+        join
+        restart_after_both();
+
+        // rst_n first, presetn inside it, rst_n released first
+        assert_core_reset(0.3);
+        assert_apb_reset();
+        wait_cycles(10);
+        release_core_reset(0.5);
+        wait_pclk(2);
+        release_apb_reset();
+        restart_after_both();
+
+        // presetn first, rst_n inside it, presetn released first
+        assert_apb_reset();
+        wait_cycles(5);
+        assert_core_reset(0.6);
+        wait_pclk(2);
+        release_apb_reset();
+        wait_cycles(20);
+        release_core_reset(0.8);
+        restart_after_both();
+
+        // a short presetn nested in a long rst_n
+        assert_core_reset(0.1);
+        wait_cycles(20);
+        apb_reset(2);
+        wait_cycles(20);
+        release_core_reset(0.2);
+        restart_after_both();
+
+        set_enable(4'h0);
+        wait_drained(60000);
+        check_counters();
+    endtask
+
+    // FIRST RESET
+    task automatic power_up();
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            latency_min[channel] = 0;
+            latency_max[channel] = PHY_LATENCY_MAX;
+            gap_percent[channel] = 0;
+            idle_noise[channel] = 0;
+            stray_in_reset[channel] = 0;
+            stray_stream[channel] = 0;
+            raw_first[channel] = MAX_COMMANDS;
+            raw_last[channel] = -1;
+            enable_now[channel] = 0;
+            enable_grace[channel] = 0;
+            mask_now[channel] = 4'hF;
+            mask_before[channel] = 4'hF;
+            mask_grace[channel] = 0;
+            for (int ordinal = 0; ordinal < MAX_COMMANDS; ordinal++) begin
+                fault_kind[channel][ordinal] = FAULT_NONE;
+                fault_amount[channel][ordinal] = 0;
+                stray_before[channel][ordinal] = 0;
+            end
+            clear_records(channel);
+        end
+        rst_n = 1'b0;
+        presetn = 1'b0;
+        repeat (60) @(posedge core_clk);
+        #(0.3 * core_period_ns);
+        rst_n = 1'b1;
+        presetn = 1'b1;
+        reset_rise = cycle;
+        wait_reset_done();
+        wait_pclk(3);
+    endtask
+
+    // MAIN
+    initial begin : main
+        real period;
+        if ($value$plusargs("period_ns=%f", period)) begin
+            core_period_ns = period;
+        end
+        crc_setup();
+        void'($value$plusargs("cases=%s", cases_folder));
+        if (!$value$plusargs("test=%s", test_name)) begin
+            test_name = "workload";
+        end
+        $display("test %s, core period %0.5f ns", test_name, core_period_ns);
+        power_up();
+
+        case (test_name)
+            "workload":     test_workload();
+            "failures":     test_failures();
+            "diemix":       test_diemix();
+            "backpressure": test_backpressure();
+            "apb":          test_apb();
+            "drops":        test_drops();
+            "reset_core":   test_reset_core();
+            "reset_apb":    test_reset_apb();
+            "reset_both":   test_reset_both();
+            "worstorder":   test_worstorder();
+            default:        error($sformatf("unknown test %s", test_name));
+        endcase
+
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            $display("channel %0d: %0d commands, %0d frames (%0d failed), drops %0d..%0d stray %0d short %0d unreserved %0d lost",
+                     channel, commands_sent[channel], frames_seen[channel], failed_seen[channel], stray_low[channel],
+                     stray_high[channel], short_count[channel], unreserved_count[channel], lost_count[channel]);
+        end
+        $display("test %s ended at core cycle %0d with %0d errors", test_name, cycle, error_count);
+        if (error_count == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL");
+        end
+        $finish;
+    end
+
+endmodule
