@@ -61,7 +61,8 @@ module nrb_apb (
         .gclk    (control_clk)
     );
 
-    always @(posedge control_clk) begin
+    always @(posedge control_clk) begin : control_write
+        integer channel;
         if (!rst_apb) begin
             ctrl_enable <= 4'd0;
             irq_enable <= 8'd0;
@@ -74,9 +75,11 @@ module nrb_apb (
             if (is_irq_enable) begin
                 irq_enable <= apb_pwdata[7:0];
             end
-            if (is_cfg) begin
-                die_mask[4*cfg_channel +: 4] <= apb_pwdata[3:0];
-                threshold[3*cfg_channel +: 3] <= apb_pwdata[10:8];
+            for (channel = 0; channel < 4; channel = channel + 1) begin
+                if (is_cfg && cfg_channel == channel) begin
+                    die_mask[4*channel +: 4] <= apb_pwdata[3:0];
+                    threshold[3*channel +: 3] <= apb_pwdata[10:8];
+                end
             end
         end
     end

@@ -290,7 +290,7 @@ module nrb_bfe (
     // STAGE 1 COUNT LEVELS
     // Only the level that the threshold names is kept, and stage 2 ORs the four.
     // A loaded slice takes the first level's place to reach the rows through the
-    // rotate-back path, and all levels clear at start so that the rows clear to zero.
+    // rotate-back path.
     wire [127:0] a = aligned[127:0];
     wire [127:0] b = aligned[255:128];
     wire [127:0] c = aligned[383:256];
@@ -369,8 +369,10 @@ module nrb_bfe (
 
             nrb_clk_gate u_gate (.clk(clk), .en(clear || merge[r]), .test_en(scan_en), .gclk(row_clk[r]));
 
+            // The clear also masks the rotate-back input, whose levels are not
+            // known in the first load cycle after a random start.
             always @(posedge row_clk[r]) begin
-                value <= ({128{!clear}} & value) ^ back[128*(r/4) +: 128];
+                value <= {128{!clear}} & (value ^ back[128*(r/4) +: 128]);
             end
 
             assign syndrome[128*r +: 128] = value;

@@ -257,7 +257,12 @@ module nrb_bufctl (
     always @(posedge clk) begin
         if (dispatch) begin
             threshold <= cfg_threshold_q;
-            load_buffer[2*target +: 2] <= candidate;
+        end
+        if (dispatch && !target) begin
+            load_buffer[1:0] <= candidate;
+        end
+        if (dispatch && target) begin
+            load_buffer[3:2] <= candidate;
         end
     end
 
