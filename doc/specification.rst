@@ -170,7 +170,8 @@ drop in the channel's status registers:
   takes that reservation. Every older reservation still waiting is
   retired, its buffer is freed, and each counts as *lost*.
 * A first beat whose tag matches no waiting reservation starts a codeword
-  that is dropped whole, and counts as *unreserved*.
+  that is dropped whole. The first beat counts as *unreserved* and the
+  others as stray beats.
 * A first beat that arrives before the 512th beat of the codeword being
   received ends that codeword, which is dropped and counts as *short*.
   Its buffer is freed and an engine that had started to load it is
@@ -240,9 +241,12 @@ The block has two reset domains.
   while ``rst_n`` is low, so every divided register is cleared on its own
   clock. After ``rst_n`` rises, an internal sequence drops ``div_run`` for
   four core cycles so that all five dividers restart together, then holds
-  the reset for the rest of 64 core cycles. The block takes its first
-  receive beat, sends its first command and its first upstream beat from
-  the first div2 or div4 edge after those 64 cycles. The APB side is not
+  the reset for the rest of 64 core cycles. The reset reaches the port
+  registers of the partitions through two more registers, so the block
+  takes its first receive beat, sends its first command and its first
+  upstream beat from the first div2 or div4 edge that comes 68 core cycles
+  or more after ``rst_n`` rises. The first command goes to the lowest
+  enabled die. The APB side is not
   touched, and the configuration is copied again to the core side after
   the reset.
 
