@@ -100,3 +100,5 @@ clean-flow:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
 
 FORCE:
+
+include ci.mk
