@@ -14,6 +14,8 @@ export PNR_HOOKS
 # SIMULATION AND EQUIVALENCE
 SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
+SIMULATE := tools/simulate.sh
+EQUIV := tools/equiv.sh
 
 SYNTH_FILES := tools/synth.tcl
 PNR_FILES := $(wildcard tools/hooks/*.tcl)

@@ -1,0 +1,7 @@
+#!/bin/sh
+# Usage: tools/simulate.sh FILELIST TOP [PLUSARGS...]
+set -e
+files=$1
+top=$2
+shift 2
+exec poppy sim -f "$files" --top "$top" --seed 1 --threads "${SIM_THREADS:-4}" -nospecify "$@"
