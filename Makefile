@@ -99,6 +99,23 @@ images: doc/images/nrb_chan_placed.png doc/images/nrb_top_placed.png
 clean-flow:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
 
+# VERIFICATION SCRIPTS
+# Each reads the latest stage of every level, or the sign-off output once it exists.
+.PHONY: scan-shift reset-xcheck reset-xcheck-netlist equiv
+scan-shift:
+	SIMULATE=$(SIMULATE) python3 scripts/scan_shift.py nrb_chan
+	SIMULATE=$(SIMULATE) python3 scripts/scan_shift.py nrb_top
+
+reset-xcheck:
+	SIMULATE=$(SIMULATE) python3 scripts/reset_xcheck.py rtl
+
+reset-xcheck-netlist:
+	SIMULATE=$(SIMULATE) python3 scripts/reset_xcheck.py netlist
+
+equiv:
+	$(EQUIV) nrb_chan
+	$(EQUIV) nrb_top
+
 FORCE:
 
 include ci.mk
