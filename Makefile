@@ -3,17 +3,19 @@ include flow/nrb_chan/config.mk
 include flow/nrb_top/config.mk
 
 LEVELS := nrb_chan nrb_top
+PYTHON_EXE ?= python3
 THREADS ?= 8
 export THREADS
 
-# The partition views that the top is placed against come from this stage.
-ABSTRACT_SOURCE ?= 3_place
+# The partition views that the top is built against come from this stage.
+ABSTRACT_SOURCE ?= final
 
 FLOW_COMMON := flow/platform.tcl flow/common.tcl
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
-.PHONY: all synth floorplan place abstract images check-floorplan early clean-flow FORCE
-all: place
+.PHONY: all synth floorplan place cts route gds abstract views handoff images check-floorplan early \
+	ci-flow signoff clean-flow FORCE
+all: gds
 
 design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
 
@@ -53,17 +55,44 @@ $$($(1)_dir)/stamps/place: $$($(1)_dir)/2_floorplan.odb $$(FLOW_COMMON) flow/$(1
 $$($(1)_dir)/3_place.odb: $$($(1)_dir)/stamps/place
 	LEVEL=$(1) SDC_FILE=$$($(1)_sdc) $$(PNR) flow/place.tcl > $$($(1)_dir)/logs/3_place.log 2>&1
 
+$$($(1)_dir)/stamps/cts: $$($(1)_dir)/3_place.odb $$(FLOW_COMMON) flow/$(1)/level.tcl flow/cts.tcl $$(PNR_FILES) FORCE
+	$$(call write_stamp,)
+
+$$($(1)_dir)/4_cts.odb: $$($(1)_dir)/stamps/cts
+	LEVEL=$(1) SDC_FILE=$$($(1)_sdc) $$(PNR) flow/cts.tcl > $$($(1)_dir)/logs/4_cts.log 2>&1
+
+$$($(1)_dir)/stamps/route: $$($(1)_dir)/4_cts.odb $$(FLOW_COMMON) flow/$(1)/level.tcl flow/route.tcl $$(PNR_FILES) FORCE
+	$$(call write_stamp,)
+
+$$($(1)_dir)/final.odb: $$($(1)_dir)/stamps/route
+	LEVEL=$(1) SDC_FILE=$$($(1)_sdc) $$(PNR) flow/route.tcl > $$($(1)_dir)/logs/5_route.log 2>&1
+
+$$($(1)_dir)/final.gds: $$($(1)_dir)/final.odb flow/gds.py $$($(1)_gds)
+	LEVEL=$(1) EXTRA_LEFS="$$($(1)_lefs)" EXTRA_GDS="$$($(1)_gds)" $$(PYTHON_EXE) flow/gds.py \
+	    > $$($(1)_dir)/logs/6_gds.log 2>&1
+
 $$($(1)_dir)/3_place.png: $$($(1)_dir)/3_place.odb flow/image.tcl
 	LEVEL=$(1) $$(PICTURE) flow/image.tcl > $$($(1)_dir)/logs/3_place_image.log 2>&1
+
+$$($(1)_dir)/final.png: $$($(1)_dir)/final.odb flow/image.tcl
+	LEVEL=$(1) STAGE=final $$(PICTURE) flow/image.tcl > $$($(1)_dir)/logs/final_image.log 2>&1
 
 synth-$(1): $$($(1)_dir)/synth.v
 floorplan-$(1): $$($(1)_dir)/2_floorplan.odb
 place-$(1): $$($(1)_dir)/3_place.odb
+cts-$(1): $$($(1)_dir)/4_cts.odb
+route-$(1): $$($(1)_dir)/final.odb
+gds-$(1): $$($(1)_dir)/final.gds
 check-floorplan-$(1): $$($(1)_dir)/3_place.odb scripts/check_floorplan.tcl
 	LEVEL=$(1) SDC_FILE=$$($(1)_sdc) $$(PNR) scripts/check_floorplan.tcl
+check-route-$(1): $$($(1)_dir)/final.odb scripts/check_route.py
+	python3 scripts/check_route.py $(1)
 early-$(1): $$($(1)_dir)/3_place.odb
 	signoff run signoff/$(1).toml --early $$($(1)_dir)/3_place.def
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) check-floorplan-$(1) early-$(1)
+signoff-$(1): $$($(1)_dir)/final.gds
+	signoff run signoff/$(1).toml -j 4
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) gds-$(1) check-floorplan-$(1) \
+	check-route-$(1) early-$(1) signoff-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -73,6 +102,9 @@ floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
 early: $(foreach level,$(LEVELS),early-$(level))
+cts: $(foreach level,$(LEVELS),cts-$(level))
+route: $(foreach level,$(LEVELS),route-$(level))
+gds: $(foreach level,$(LEVELS),gds-$(level))
 
 # PARTITION VIEWS
 build/nrb_chan/stamps/abstract: build/nrb_chan/$(ABSTRACT_SOURCE).odb constraints/nrb_chan.func.sdc \
@@ -88,13 +120,47 @@ $(PARTITION_VIEWS) &: build/nrb_chan/stamps/abstract
 	done
 
 abstract: $(PARTITION_VIEWS)
+views: $(PARTITION_VIEWS)
+
+# HAND-OFF
+# GDS, netlist, SPEF and the constraints of each mode for every level, and
+# the LEF and Liberty views of the partition.
+HANDOFF := build/handoff
+
+handoff: gds views
+	rm -rf $(HANDOFF)
+	for level in $(LEVELS); do \
+	    mkdir -p $(HANDOFF)/$$level && \
+	    cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef $(HANDOFF)/$$level/ && \
+	    cp constraints/$$level.*.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+	cp $(PARTITION_VIEWS) $(HANDOFF)/nrb_chan/
+
+# CHECKS
+# The flow at full size through detailed routing, held to its own reports.
+ci-flow: route check-floorplan $(foreach level,$(LEVELS),check-route-$(level))
+
+# Every level rebuilt from a clean tree to GDS, then sign-off and the
+# project's own checks on each.
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) gds handoff
+	$(MAKE) check-floorplan $(foreach level,$(LEVELS),check-route-$(level))
+	status=0; for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml -j 4 || status=1; \
+	done; exit $$status
 
 # PICTURES
 doc/images/%_placed.png: build/%/3_place.png
 	@mkdir -p doc/images
 	cp $< $@
 
-images: doc/images/nrb_chan_placed.png doc/images/nrb_top_placed.png
+doc/images/%_routed.png: build/%/final.png
+	@mkdir -p doc/images
+	cp $< $@
+
+images: doc/images/nrb_chan_placed.png doc/images/nrb_top_placed.png \
+	doc/images/nrb_chan_routed.png doc/images/nrb_top_routed.png
 
 clean-flow:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))

@@ -27,9 +27,18 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $target
+# A routed partition is timed with its tree and extracted wires.
+set routed [expr {$::env(STAGE) eq "final"}]
+set ::clock_tree_built $routed
 read_sdc $sdc_dir/$level.sdc
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $sdc_dir/$level.spef
+    read_spef $sdc_dir/$level.spef
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/${level}_$corner.lib
 if {$corner eq "slow"} {

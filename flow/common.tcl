@@ -45,6 +45,30 @@ proc load_stage {stage} {
     read_constraints
 }
 
+# Slow and fast corners in one session, for hold repair after the clock tree.
+proc read_corner_libraries {} {
+    global tech_lef cell_lefs macro_lefs macro_libs level_lefs level_libs
+    define_corners slow fast
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs $level_lefs] {
+        read_lef $lef
+    }
+    foreach corner {slow fast} kit_corner {SS FF} {
+        set views [string map [list _slow.lib _$corner.lib] $level_libs]
+        foreach lib [concat [cell_libs $kit_corner] $macro_libs $views] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc load_stage_corners {stage} {
+    global build_dir
+    read_corner_libraries
+    read_db $build_dir/$stage.odb
+    set ::clock_tree_built 1
+    read_constraints
+}
+
 proc save_stage {stage} {
     global build_dir
     write_db $build_dir/$stage.odb
@@ -67,7 +91,7 @@ proc clock_slacks {} {
     return $slacks
 }
 
-# Cell counts, Vt shares and utilization of the placed block.
+# Cell counts, Vt shares and utilization of the block, fill left out.
 proc report_figures {file} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -88,6 +112,9 @@ proc report_figures {file} {
             continue
         }
         set name [$master getName]
+        if {[regexp {^(FILLER|DECAP)} $name]} {
+            continue
+        }
         set cell_area [expr {$cell_area + $area}]
         if {[string match TAPCELL* $name]} {
             incr taps
@@ -187,4 +214,149 @@ proc pass_through_nets {} {
         }
     }
     return $nets
+}
+
+# Clock arrival at a register's clock pin, late or early, in ps.
+proc clock_arrival {pin which} {
+    set value [get_property $pin arrival_${which}_rise]
+    if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+        return ""
+    }
+    return $value
+}
+
+proc window {values} {
+    if {[llength $values] == 0} {
+        return {none none}
+    }
+    set sorted [lsort -real $values]
+    return [list [lindex $sorted 0] [lindex $sorted end]]
+}
+
+# Insertion from the block's clock pin, skew and the spread between the core
+# and divided flops that talk to each other, by late arrivals at the slow corner.
+proc report_clock_figures {file} {
+    set out [open $file w]
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set late {}
+        foreach pin [all_registers -clock $name -clock_pins] {
+            set value [clock_arrival $pin max]
+            if {$value ne ""} {
+                lappend late $value
+            }
+        }
+        lassign [window $late] low high
+        if {$low eq "none"} {
+            puts $out "clock $name sinks 0"
+            continue
+        }
+        puts $out [format "clock %s sinks %d insertion %.1f to %.1f skew %.1f" \
+            $name [llength $late] $low $high [expr {$high - $low}]]
+    }
+
+    foreach divided {div2_clk div4_clk} {
+        if {[llength [get_clocks -quiet $divided]] == 0} {
+            continue
+        }
+        set core_pins {}
+        set divided_pins {}
+        foreach {from to} [list core_clk $divided $divided core_clk] {
+            foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
+                              -group_path_count 100000 -endpoint_path_count 1 -path_delay max] {
+                set launch [get_property $path startpoint]
+                set capture [get_property $path endpoint_clock_pin]
+                if {$launch eq "" || $capture eq ""} {
+                    continue
+                }
+                if {$from eq "core_clk"} {
+                    lappend core_pins $launch
+                    lappend divided_pins $capture
+                } else {
+                    lappend divided_pins $launch
+                    lappend core_pins $capture
+                }
+            }
+        }
+        set core_late {}
+        set divided_early {}
+        foreach pin $core_pins {
+            set value [clock_arrival $pin max]
+            if {$value ne "" && [get_property $pin is_register_clock]} {
+                lappend core_late $value
+            }
+        }
+        foreach pin $divided_pins {
+            set value [clock_arrival $pin max]
+            if {$value ne "" && [get_property $pin is_register_clock]} {
+                lappend divided_early $value
+            }
+        }
+        lassign [window $core_late] core_low core_high
+        lassign [window $divided_early] divided_low divided_high
+        if {$core_low eq "none" || $divided_low eq "none"} {
+            puts $out "crossing core_clk $divided none"
+            continue
+        }
+        set spread [expr {max($core_high, $divided_high) - min($core_low, $divided_low)}]
+        puts $out [format "crossing core_clk %s flops %d/%d core %.1f to %.1f divided %.1f to %.1f spread %.1f" \
+            $divided [llength [lsort -unique $core_late]] [llength $divided_early] \
+            $core_low $core_high $divided_low $divided_high $spread]
+    }
+    close $out
+}
+
+# What the flow check holds a routed level to, one line per finding.
+proc write_flow_checks {file drc_report} {
+    set block [ord::get_db_block]
+    set out [open $file w]
+
+    # PLACEMENT
+    if {[catch {check_placement} message]} {
+        puts $out "placement\t$message"
+    }
+
+    # SUPPLIES AND WIRES
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [$iterm getSigType]
+            if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+                puts $out "supply\t[plain_name $inst]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [lsearch {POWER GROUND} [$net getSigType]] >= 0} {
+            continue
+        }
+        set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        if {$terms > 1 && [$net getWire] eq "NULL"} {
+            puts $out "unrouted\t[$net getName]"
+        }
+    }
+
+    # ROUTER DRC
+    if {[file exists $drc_report]} {
+        set source [open $drc_report]
+        foreach line [split [read $source] \n] {
+            if {[regexp {^\s*violation type:\s*(.*)$} $line -> rule]} {
+                puts $out "drc\t$rule"
+            }
+        }
+        close $source
+    } else {
+        puts $out "drc\tno report"
+    }
+
+    # TIMING
+    foreach corner {slow fast} {
+        foreach delay {max min} check {setup hold} {
+            foreach path [find_timing_paths -corner $corner -path_delay $delay -slack_max 0 \
+                              -group_path_count 100000 -endpoint_path_count 1] {
+                set endpoint [get_full_name [get_property $path endpoint]]
+                puts $out "$check\t$corner\t$endpoint\t[format %.1f [get_property $path slack]]"
+            }
+        }
+    }
+    close $out
 }

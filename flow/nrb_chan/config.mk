@@ -1,3 +1,5 @@
 nrb_chan_sdc := constraints/nrb_chan.func.sdc
 nrb_chan_blackboxes :=
 nrb_chan_views :=
+nrb_chan_lefs := 
+nrb_chan_gds := 

@@ -25,10 +25,34 @@ set regfile_gap 4.32
 # PLACEMENT
 set place_density 0.60
 
+# CLOCK TREE
+set divider_clock_pins {u_divider/count*/CLK}
+set divided_clock_pins {u_divider/u_div2_mux/u_mux/Y u_divider/u_div4_mux/u_mux/Y}
+set clock_root_cell BUFx12_ASAP7_75t_L
+set clock_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 45                  ;# 60 ps allowed, less what routing adds
+set clock_cluster_size 24
+set memory_clocks_on_leaves 1
+set memory_clock_cell BUFx12_ASAP7_75t_L
+set hold_buffer_percent 20
+set clock_cluster_diameter 40
+set cts_setup_margin 10
+set cts_hold_margin 15                 ;# hold inside the partition reads 4 to 6 ps worse in flat timing
+
+# ROUTING
+set route_setup_margin 5
+set route_hold_margin 10
+set fill_cells {}
+foreach vt {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+
 # SCAN
 set chain_count 8
 set chain_base 0
-set scan_exclude {}
+set scan_exclude {u_divider/count*}   ;# its output is the divided clock, so a chain through it would be timed on the clock tree
 set scan_families {}
 
 # The receive buffers sit side by side in the middle of the south edge with

@@ -1,3 +1,5 @@
 nrb_top_sdc := constraints/nrb_top.func.sdc
 nrb_top_blackboxes := nrb_chan
 nrb_top_views := build/nrb_chan/nrb_chan.lef build/nrb_chan/nrb_chan_slow.lib
+nrb_top_lefs := build/nrb_chan/nrb_chan.lef
+nrb_top_gds := build/nrb_chan/final.gds

@@ -27,10 +27,34 @@ set macro_halo 2.0
 # PLACEMENT
 set place_density 0.60
 
+# CLOCK TREE
+set divider_clock_pins {u_clkgen/u_divider/count*/CLK}
+set divided_clock_pins {u_clkgen/u_divider/u_div2_mux/u_mux/Y}   ;# div4_clk has no registers here, and synthesis drops its mux
+set clock_root_cell BUFx12_ASAP7_75t_L
+set clock_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 45                  ;# 60 ps allowed, less what routing adds
+set clock_cluster_size 24
+set memory_clocks_on_leaves 1
+set memory_clock_cell BUFx12_ASAP7_75t_L
+set hold_buffer_percent 40
+set clock_cluster_diameter 40
+set cts_setup_margin 10
+set cts_hold_margin 15                 ;# hold inside the partition reads 4 to 6 ps worse in flat timing
+
+# ROUTING
+set route_setup_margin 5
+set route_hold_margin 10
+set fill_cells {}
+foreach vt {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+
 # SCAN
 set chain_count 4
 set chain_base 32
-set scan_exclude {*_sync/stage1*}      ;# a synchronizer's first stage drives its second stage only
+set scan_exclude {*_sync/stage1* u_clkgen/u_divider/count*}   ;# a synchronizer's first stage, and the divider whose output is a clock
 set scan_families {apb u_clkgen/u_apb_mux/*}
 
 proc core_box {} {

@@ -1,0 +1,162 @@
+source flow/common.tcl
+read_corner_libraries
+read_db $build_dir/3_place.odb
+read_constraints
+set_dont_use $dont_use_cells
+
+# CLOCK WIRES
+# The platform estimates clock nets at 51 ohm/um, while the tree is routed on M4 to M6.
+set_wire_rc -clock -layer M5
+
+# MEMORY CLOCK PINS
+# The tree builder would give the memories a branch of their own, clocked well
+# before the registers beside them. They come off now and go back onto the
+# leaf of the nearest register on the same clock once the tree is built.
+set block [ord::get_db_block]
+set memory_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [lsearch $macro_names [[$inst getMaster] getName]] < 0} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {!$memory_clocks_on_leaves || [lsearch {clk wclk rclk} $pin] < 0 || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        set neighbours {}
+        foreach sink [$net getITerms] {
+            set cell [$sink getInst]
+            if {![[$cell getMaster] isBlock] && [[$sink getMTerm] getName] eq "CLK" && [string match SDF* [[$cell getMaster] getName]]} {
+                lappend neighbours $cell
+            }
+        }
+        lappend memory_pins [list $iterm $net $neighbours]
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $memory_pins] memory clock pins taken off the tree"
+
+# TREE
+clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells -max_skew $clock_max_skew \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+
+# DIVIDER
+# The tree builder clocks a divider register early only if registers hang on
+# the divided clock behind it. At the top div4_clk has none, so count[1] sat
+# on a leaf 500 ps after count[0], and hold between the two took a chain of
+# buffers. Every count register goes on the net of the earliest one.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set earliest ""
+foreach pin [get_pins $divider_clock_pins] {
+    set arrival [clock_arrival $pin max]
+    if {$earliest eq "" || $arrival < $earliest_arrival} {
+        set earliest $pin
+        set earliest_arrival $arrival
+    }
+}
+set divider_net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $earliest]]]
+foreach pin [get_pins $divider_clock_pins] {
+    set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+    if {[$iterm getNet] ne $divider_net} {
+        $iterm disconnect
+        $iterm connect $divider_net
+    }
+}
+
+# SMALL CLOCKS
+# The tree builder leaves a clock net of ten registers or fewer as it is, and
+# sign-off then finds no tree on it.
+foreach pin $divided_clock_pins {
+    set net [get_nets -of_objects [get_pins $pin]]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set registers 0
+    foreach load $loads {
+        if {[get_property $load is_register_clock]} {
+            incr registers
+        }
+    }
+    if {$registers > 0 && [llength $loads] <= 10} {
+        insert_buffer -net $net -buffer_cell BUFx4_ASAP7_75t_L -buffer_name small_clock_buffer -net_name small_clock_net
+    }
+}
+
+# MEMORY CLOCK PINS BACK
+# A memory clock pin loads a net like fifty register pins, so each memory
+# gets a buffer of its own just outside the pin edge, fed from the net above
+# the leaf of the nearest register. Its clock then lands with that leaf.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set memory_loads [dict create]
+foreach entry $memory_pins {
+    lassign $entry iterm net neighbours
+    set x [[$iterm getBBox] xCenter]
+    set y [[$iterm getBBox] yCenter]
+    set best ""
+    set best_distance 0
+    foreach cell $neighbours {
+        set location [$cell getLocation]
+        set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $cell
+            set best_distance $distance
+        }
+    }
+    set target $net
+    if {$best ne ""} {
+        set target [[$best findITerm CLK] getNet]
+        set driver [$target getFirstOutput]
+        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            set target [[[$driver getInst] findITerm A] getNet]
+        }
+    }
+    $iterm connect $target
+    dict lappend memory_loads [[$iterm getInst] getName] $iterm
+}
+dict for {name iterms} $memory_loads {
+    set memory [[lindex $iterms 0] getInst]
+    set box [$memory getBBox]
+    set pin_x [[[lindex $iterms 0] getBBox] xCenter]
+    set pin_y [expr {[[[lindex $iterms 0] getBBox] yCenter] / double($dbu)}]
+    set offset [expr {$macro_halo + 1.0}]
+    if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+        set buffer_x [expr {[$box xMin] / double($dbu) - $offset}]
+    } else {
+        set buffer_x [expr {[$box xMax] / double($dbu) + $offset}]
+    }
+    set loads {}
+    foreach iterm $iterms {
+        lappend loads [get_pins [plain_name $memory]/[[$iterm getMTerm] getName]]
+    }
+    insert_buffer -load_pins $loads -location [list $buffer_x $pin_y] -buffer_cell $memory_clock_cell \
+        -buffer_name memory_clock_buffer -net_name memory_clock_net -load_pins_on_diff_nets
+}
+detailed_placement
+
+# TIMING REPAIR
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+# SLVT may take at most 32 % of the cells. A free repair here took it from
+# 21 % to 34 %, so sizing and buffering go first, and threshold swaps only
+# take the worst tenth of the ends that are left.
+repair_timing -setup -setup_margin $cts_setup_margin -skip_vt_swap
+repair_timing -setup -repair_tns 10
+detailed_placement
+
+# HOLD REPAIR
+# Both corners are loaded, so hold is repaired against the fast libraries too.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+save_stage 4_cts
+report_figures $report_dir/4_cts.txt
+report_clock_figures $report_dir/4_cts_clocks.txt
+report_clock_latency > $report_dir/4_cts_latency.rpt
+report_clock_skew > $report_dir/4_cts_skew.rpt
+report_checks -path_delay max -group_path_count 3 -sort_by_slack -format full_clock_expanded > $report_dir/4_cts_setup.rpt
+report_checks -path_delay min -group_path_count 3 -sort_by_slack -format full_clock_expanded > $report_dir/4_cts_hold.rpt

@@ -1,0 +1,51 @@
+source flow/common.tcl
+load_stage_corners 4_cts
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_figures $report_dir/5_1_global_route_before_repair.txt
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+# Threshold swaps as after the clock tree. A free repair took SLVT from 31 %
+# to 36 % here.
+repair_timing -setup -setup_margin $route_setup_margin -skip_vt_swap
+repair_timing -setup -repair_tns 10
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+save_stage 5_1_global_route
+report_figures $report_dir/5_1_global_route.txt
+report_clock_figures $report_dir/5_1_global_route_clocks.txt
+
+# DETAILED ROUTE
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $report_dir/5_2_route_drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -verbose 1
+hook route
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# REPORTS
+save_stage final
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/final.spef
+}
+report_figures $report_dir/final.txt
+report_clock_figures $report_dir/final_clocks.txt
+report_checks -path_delay max -group_path_count 3 -sort_by_slack -format full_clock_expanded > $report_dir/final_setup.rpt
+report_checks -path_delay min -group_path_count 3 -sort_by_slack -format full_clock_expanded > $report_dir/final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.rpt
+check_setup -verbose > $report_dir/final_check_setup.rpt
+write_flow_checks $report_dir/final_checks.tsv $report_dir/5_2_route_drc.rpt
