@@ -9,12 +9,8 @@ root=$PWD
 # NETLIST
 netlist=${2:-}
 if [ -z "$netlist" ]; then
-    for candidate in build/signoff/$level/layout/final.v build/$level/5_route.v build/$level/4_cts.v build/$level/3_place.v; do
-        if [ -f "$candidate" ]; then
-            netlist=$candidate
-            break
-        fi
-    done
+    netlist=$(ls -t build/signoff/$level/layout/final.v build/$level/final.v build/$level/5_route.v \
+        build/$level/4_cts.v build/$level/3_place.v 2>/dev/null | head -1 || true)
 fi
 if [ -z "$netlist" ] || [ ! -f "$netlist" ]; then
     echo "equiv $level: no stitched netlist found" >&2
