@@ -182,6 +182,28 @@ equiv:
 	$(EQUIV) nrb_chan
 	$(EQUIV) nrb_top
 
+.PHONY: layout-metrics flat-estimates flat-timing clock-report
+layout-metrics:
+	LEVEL=nrb_chan $(PNR) scripts/layout_metrics.tcl
+	LEVEL=nrb_top $(PNR) scripts/layout_metrics.tcl
+
+# Parasitics estimated from placement, for a level that has no SPEF yet.
+flat-estimates:
+	for level in $(LEVELS); do \
+	    test -f build/$$level/final.spef || LEVEL=$$level SDC_FILE=constraints/$$level.func.sdc $(PNR) scripts/estimate_parasitics.tcl || exit 1; \
+	done
+
+# Every mode and corner is run, and the target fails if any of them fails.
+flat-timing: flat-estimates
+	@mkdir -p build/flat
+	status=0; for mode in func shift; do for corner in slow fast; do \
+	    MODE=$$mode CORNER=$$corner $(PNR) scripts/flat_timing.tcl > build/flat/flat_timing_$${mode}_$$corner.log 2>&1 || status=1; \
+	    tail -1 build/flat/flat_timing_$${mode}_$$corner.log; \
+	done; done; exit $$status
+
+clock-report: flat-estimates
+	$(PNR) scripts/clock_report.tcl
+
 FORCE:
 
 include ci.mk

@@ -4,7 +4,7 @@ from pathlib import Path
 
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 
-STAGES = ["5_route", "4_cts", "3_place"]
+STAGES = ["final", "5_route", "4_cts", "3_place"]
 
 
 class Module:
@@ -99,19 +99,14 @@ def index_drivers(module, modules):
         module.bits[instance] = bits
 
 
+# The newest of the sign-off netlist and the stitched stages of the flow.
 def latest_netlist(level):
-    signoff = Path(f"build/signoff/{level}/layout/final.v")
-    if signoff.exists():
-        return signoff
-    for stage in STAGES:
-        path = Path(f"build/{level}/{stage}.v")
-        if path.exists():
-            return path
-    raise FileNotFoundError(f"no placed or routed netlist of {level} under build/")
-
-
-def netlist_stage(path):
-    return Path(path).stem if "signoff" not in str(path) else "signoff"
+    candidates = [Path(f"build/signoff/{level}/layout/final.v")]
+    candidates += [Path(f"build/{level}/{stage}.v") for stage in STAGES]
+    found = [path for path in candidates if path.exists()]
+    if not found:
+        raise FileNotFoundError(f"no placed or routed netlist of {level} under build/")
+    return max(found, key=lambda path: path.stat().st_mtime)
 
 
 # KIT CELL MODELS
