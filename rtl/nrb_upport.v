@@ -127,6 +127,8 @@ module nrb_upport (
     // OUTPUT REGISTERS
     // A shown beat must hold on the very edge where up_ready is low, so up_ready
     // enables this clock gate directly. It is the only gate on the pin's path.
+    // The frame flags are qualified like up_valid, because the queue entries
+    // have no reset and the flags are control outputs.
     wire out_gclk;
 
     nrb_clk_gate u_out_gate (
@@ -140,8 +142,8 @@ module nrb_upport (
         up_valid  <= rst_div & available;
         up_data   <= head_entry[127:0];
         up_chan   <= head_entry[129:128];
-        up_sof    <= head_entry[130];
-        up_eof    <= head_entry[131];
+        up_sof    <= rst_div & available & head_entry[130];
+        up_eof    <= rst_div & available & head_entry[131];
         up_failed <= head_entry[132];
     end
 
