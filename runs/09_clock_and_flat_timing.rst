@@ -95,7 +95,10 @@ Setup is met in every pair. The hold misses have three causes:
 Not checked
 -----------
 
-The SPEF files are the flow's own extraction at one RC corner, not the
-sign-off extraction per corner, which the scripts take once it exists.
+The tables above use the flow's own extraction at one RC corner. The
+scripts take the sign-off netlist and extraction of each corner once they
+exist. With the partition's sign-off files (SS and FF) and the top's own,
+the figures moved by under 3 ps: worst hold -24.4 ps at SS and -32.7 ps
+at FF, and 14 clock figures above target as before.
 The partition's own clock targets (300 ps from its pin) are not judged
 separately, only the insertion from the block pin.

@@ -15,10 +15,10 @@ if {[info exists ::env(THREADS)]} {
 set estimates {}
 
 proc level_files {level} {
-    global corner estimates
+    global corner_code estimates
     set signoff build/signoff/$level
-    if {[file exists $signoff/layout/final.v] && [file exists $signoff/parasitics/$corner.spef]} {
-        return [list $signoff/layout/final.v $signoff/parasitics/$corner.spef]
+    if {[file exists $signoff/layout/final.v] && [file exists $signoff/parasitics/$corner_code.spef]} {
+        return [list $signoff/layout/final.v $signoff/parasitics/$corner_code.spef]
     }
     if {[file exists build/$level/final.v] && [file exists build/$level/final.spef]
             && [file mtime build/$level/final.spef] >= [file mtime build/$level/final.v]} {
