@@ -1,7 +1,4 @@
 #!/bin/bash
-# Usage: tools/equiv.sh LEVEL [NETLIST]
-# Proves the level's latest stitched netlist equal to its RTL in functional
-# mode. Exit 0 only on a proof.
 set -euo pipefail
 level=$1
 root=$PWD

@@ -1,5 +1,4 @@
 #!/bin/sh
-# Usage: tools/simulate.sh FILELIST TOP [PLUSARGS...]
 set -e
 files=$1
 top=$2
