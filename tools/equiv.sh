@@ -1,7 +1,6 @@
 #!/bin/bash
 set -euo pipefail
 level=$1
-root=$PWD
 
 # NETLIST
 netlist=${2:-}
