@@ -9,3 +9,6 @@ place_no_vt_swaps,nrb_chan,place,73492,13.0,0.0,10.2,,,10432.5,55.71,16.41,03_pa
 top_mixed_chains,nrb_top,place,10698,-690.6,-10964.7,20.9,,,2149.5,,12.04,04_top_placement.rst
 top_chain_families,nrb_top,place,11045,-694.1,-8284.9,20.9,,,2178.1,,3.36,04_top_placement.rst
 top_bounded_scan_ports,nrb_top,place,11134,117.5,0.0,10.7,,,2174.5,,2.03,04_top_placement.rst
+flat_func_ss,flat,route,,3.4,,-24.4,,,,,,09_clock_and_flat_timing.rst
+flat_func_ff,flat,route,,168.4,,-32.7,,,,,,09_clock_and_flat_timing.rst
+flat_shift_ss,flat,route,,2727.8,,-266.3,,,,,,09_clock_and_flat_timing.rst
