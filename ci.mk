@@ -11,4 +11,4 @@ bench-%: FORCE
 
 bench: bench-nrb_chan bench-nrb_top
 
-ci: test-model bench place check-floorplan early
+ci: test-model bench ci-flow early equiv
