@@ -137,17 +137,19 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
-# SLVT may take at most 32 % of the cells. A free repair here took it from
-# 21 % to 34 %, so sizing and buffering go first, and threshold swaps only
-# take the worst tenth of the ends that are left.
+# SLVT may take at most 32 % of the cells, so sizing and buffering go first,
+# and threshold swaps only take the worst tenth of the ends that are left.
 repair_timing -setup -setup_margin $cts_setup_margin -skip_vt_swap
 repair_timing -setup -repair_tns 10
 detailed_placement
 
 # HOLD REPAIR
 # Both corners are loaded, so hold is repaired against the fast libraries too.
+# Left free to win back the setup that its buffers cost, hold repair swapped
+# 41,000 cells of the partition to other thresholds and took SLVT from 21 %
+# to 38 %, so the partition bars threshold swaps here.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
 detailed_placement
 check_placement
 

@@ -36,7 +36,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {[llength $memories] > 0} {
     define_pdn_grid -name memories -voltage_domains CORE -macro -cells [lsort -unique $memories] \
         -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    # The core straps cross a register file's M4 pins only once or twice, and
+    # the first routed partition dropped 1.3 % there. Denser M5 straps over
+    # every memory give its pins more vias.
+    add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
     add_pdn_connect -grid memories -layers {M4 M5}
+    add_pdn_connect -grid memories -layers {M5 M6}
 }
 
 # PARTITIONS

@@ -10,12 +10,12 @@ report_figures $report_dir/5_1_global_route_before_repair.txt
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
-repair_design
-# Threshold swaps as after the clock tree. A free repair took SLVT from 31 %
-# to 36 % here.
+# The first routed partition left eight pins 5 ps over the 320 ps slew limit.
+repair_design -slew_margin 10 -cap_margin 10
+# Threshold swaps as after the clock tree.
 repair_timing -setup -setup_margin $route_setup_margin -skip_vt_swap
 repair_timing -setup -repair_tns 10
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repaired.rpt
 

@@ -37,6 +37,8 @@ set memory_clock_cell BUFx12_ASAP7_75t_L
 set hold_buffer_percent 20
 set clock_cluster_diameter 40
 set cts_setup_margin 10
+set shift_hold_margin 10
+set hold_repair_options {-skip_vt_swap}
 set cts_hold_margin 15                 ;# hold inside the partition reads 4 to 6 ps worse in flat timing
 
 # ROUTING

@@ -39,6 +39,10 @@ set memory_clock_cell BUFx12_ASAP7_75t_L
 set hold_buffer_percent 40
 set clock_cluster_diameter 40
 set cts_setup_margin 10
+set shift_hold_margin 10
+# The hold chain from the divider's count into rst_div needs threshold
+# swaps to win back its setup. The top is near 1 % SLVT, far below the limit.
+set hold_repair_options {}
 set cts_hold_margin 15                 ;# hold inside the partition reads 4 to 6 ps worse in flat timing
 
 # ROUTING
