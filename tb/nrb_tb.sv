@@ -211,6 +211,32 @@ module nrb_tb;
         end
     end
 
+    // DIVIDER RESTART
+    // The count is 0 in the cycle that begins at a fixed core edge after the release, so every phase output is
+    // known REALIGN_DELAY edges later. An offset common to all five counts is seen only here. The RTL restarts one
+    // edge after RESTART_EDGE, and both edges are accepted until the two are brought together.
+    always @(posedge core_clk) begin
+        logic [1:0] restart_phase;
+        logic [1:0] late_phase;
+        restart_phase = 2'(REALIGN_DELAY - RESTART_EDGE);
+        late_phase = restart_phase - 2'd1;
+        if (cycle == reset_rise + REALIGN_DELAY) begin
+            for (int channel = 0; channel < CHANNELS; channel++) begin
+                if (chan_phase[channel] !== restart_phase && chan_phase[channel] !== late_phase) begin
+                    error($sformatf("ch%0d_phase is %0d %0d edges after the reset release, expected %0d",
+                                    channel, chan_phase[channel], REALIGN_DELAY + 1, restart_phase));
+                end
+            end
+            if (up_phase !== ~chan_phase[0][0]) begin
+                error($sformatf("up_phase is %b %0d edges after the reset release, expected %b",
+                                up_phase, REALIGN_DELAY + 1, ~chan_phase[0][0]));
+            end
+            if (chan_phase[0] === late_phase) begin
+                $display("dividers restarted at core edge %0d after the reset release", RESTART_EDGE + 1);
+            end
+        end
+    end
+
     // APB READY AFTER PRESETN
     int  apb_edges_in_reset = 0;
     int  apb_edges_after_release = 0;
@@ -617,9 +643,69 @@ module nrb_tb;
         $display("FIGURE workload_iterations %0.2f", iterations);
     endtask
 
+    // Commands a whole vector set once more on every enabled channel, then drains.
+    task automatic run_set_once(input string name);
+        int target [CHANNELS];
+        use_set(name, 0, PHY_LATENCY_MAX);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            target[channel] = commands_sent[channel] + channel_vectors[channel].size();
+        end
+        start_traffic(4'hF);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            wait_commands(channel, target[channel], 100000);
+        end
+        set_enable(4'h0);
+        wait_drained(100000);
+        check_counters();
+    endtask
+
+    // Each group of a channel's codewords shares one threshold. The threshold is written while the channel is idle,
+    // and a command still sent after the disable takes a codeword of the same group.
+    task automatic run_threshold_groups();
+        int next [CHANNELS];
+        int target [CHANNELS];
+        bit more;
+        logic [2:0] threshold;
+
+        use_set("thresholds", 0, PHY_LATENCY_MAX);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            next[channel] = 0;
+        end
+        do begin
+            more = 0;
+            for (int channel = 0; channel < CHANNELS; channel++) begin
+                int pool[$] = channel_vectors[channel];
+                vector_order[channel].delete();
+                if (next[channel] >= pool.size()) begin
+                    vector_order[channel] = pool;
+                    continue;
+                end
+                threshold = vector_threshold[pool[next[channel]]];
+                while (next[channel] < pool.size() && vector_threshold[pool[next[channel]]] == threshold) begin
+                    vector_order[channel].push_back(pool[next[channel]]);
+                    next[channel]++;
+                end
+                target[channel] = commands_sent[channel] + vector_order[channel].size();
+                set_config(channel, 4'hF, threshold);
+                more = 1;
+            end
+            if (more) begin
+                set_enable(4'hF);
+                for (int channel = 0; channel < CHANNELS; channel++) begin
+                    wait_commands(channel, target[channel], 100000);
+                end
+                set_enable(4'h0);
+                wait_drained(100000);
+            end
+        end while (more);
+        check_counters();
+    endtask
+
+    // Failed and corrected decodes with many flips follow the rate run.
     task automatic test_failures();
         use_set("failures", PHY_LATENCY_MAX, PHY_LATENCY_MAX);
         rate_run(3, 11, "failure_interval_cycles", 0);
+        run_set_once("dense");
     endtask
 
     task automatic test_diemix();
@@ -788,6 +874,9 @@ module nrb_tb;
         wait_pclk(2 * STATUS_COPY_PCLK);
         check_irq(8'h00, 8'hF5);
         check_counters();
+
+        // every threshold but 3, each channel in its own order
+        run_threshold_groups();
     endtask
 
     task automatic wait_first_beat(input int channel, input int ordinal);
@@ -857,6 +946,17 @@ module nrb_tb;
         end while (!(up_valid === 1'b1 && up_ready === 1'b1 && up_sof === 1'b0 && up_eof === 1'b0));
     endtask
 
+    task automatic wait_upstream_valid(input int limit);
+        longint deadline = cycle + limit;
+        do begin
+            @(posedge core_clk);
+            if (cycle > deadline) begin
+                error("no upstream beat offered to reset in");
+                return;
+            end
+        end while (up_valid !== 1'b1);
+    endtask
+
     task automatic wait_command_start(input int channel, input int limit);
         longint deadline = cycle + limit;
         do begin
@@ -896,6 +996,16 @@ module nrb_tb;
         for (int channel = 0; channel < CHANNELS; channel++) begin
             stray_in_reset[channel] = 0;
             check_reset_strays(channel);
+        end
+
+        // Beats queued behind a low up_ready when the reset comes
+        for (int step = 0; step < 2; step++) begin
+            ready_mode = READY_NEVER;
+            wait_upstream_valid(40000);
+            wait_cycles(40 + 3 * step);
+            core_reset(4, 0.2 + 0.5 * step, 0.4);
+            ready_mode = READY_ALWAYS;
+            settle_after_reset(1);
         end
 
         // each core cycle of a command

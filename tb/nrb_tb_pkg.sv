@@ -13,6 +13,7 @@ package nrb_tb_pkg;
 
     // TIMING RULES
     localparam int RESET_SEQUENCE      = 64;    // core cycles from the rst_n release to the first transfer
+    localparam int RESTART_EDGE        = 15;    // core edge after the release that begins the cycle of count 0
     localparam int REALIGN_DELAY       = 56;    // neighbours re-derive their dividers this long after the release
     localparam int RELEASE_SLACK       = 4;     // allowance for synchronizing the rst_n release
     localparam int RESET_REACH         = 4;     // rst_n must reach the port registers within its minimum length
@@ -41,7 +42,8 @@ package nrb_tb_pkg;
     typedef enum int {
         READY_ALWAYS,
         READY_RANDOM,
-        READY_STRETCH
+        READY_STRETCH,
+        READY_NEVER
     } ready_mode_t;
 
     // SCOREBOARD ENTRY
@@ -65,6 +67,7 @@ package nrb_tb_pkg;
     int          vector_iterations [MAX_CODEWORDS];
     int          vector_weight_before [MAX_CODEWORDS];
     int          vector_weight_after [MAX_CODEWORDS];
+    int          vector_threshold [MAX_CODEWORDS];
     int          channel_vectors [CHANNELS][$];
 
     // TIME AND RESET STATE
@@ -240,6 +243,7 @@ package nrb_tb_pkg;
     // Each channel has its own received words, frames and index, the index line being the frame header.
     function automatic void load_set(string name);
         logic [71:0] index_lines [MAX_CODEWORDS];
+        logic [3:0]  threshold_lines [MAX_CODEWORDS];
 
         set_name = name;
         codeword_count = 0;
@@ -251,10 +255,16 @@ package nrb_tb_pkg;
             channel_vectors[channel].delete();
             foreach (index_lines[line]) begin
                 index_lines[line] = '1;
+                threshold_lines[line] = '1;
             end
             $readmemh($sformatf("%sindex_ch%0d.hex", path, channel), index_lines);
+            $readmemh($sformatf("%sthreshold_ch%0d.hex", path, channel), threshold_lines);
             while (count < MAX_CODEWORDS - first && index_lines[count][71:64] == channel) begin
                 logic [71:0] line = index_lines[count];
+                if (threshold_lines[count] > 4'd7) begin
+                    error($sformatf("%sthreshold_ch%0d.hex has no threshold for codeword %0d", path, channel, count));
+                end
+                vector_threshold[first + count] = threshold_lines[count];
                 vector_status[first + count] = line[23:16];
                 vector_iterations[first + count] = line[31:24];
                 vector_weight_before[first + count] = line[47:32];

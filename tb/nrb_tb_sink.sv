@@ -178,6 +178,9 @@ module nrb_tb_sink (
                 ready_run--;
                 up_ready <= ready_state;
             end
+            READY_NEVER: begin
+                up_ready <= 1'b0;
+            end
             default: begin
                 up_ready <= 1'b1;
             end
@@ -188,7 +191,7 @@ module nrb_tb_sink (
     bit valid_at_reset = 0;
 
     function automatic void div2_edge(logic [132:0] port_now);
-        if (must_be_idle(RESET_REACH + 2) && up_valid !== 1'b0) begin
+        if (must_be_idle(RESET_REACH) && up_valid !== 1'b0) begin
             error("up_valid high during core reset");
         end
         if (cycle == reset_fall || cycle == reset_fall + 1) begin

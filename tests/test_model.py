@@ -204,25 +204,51 @@ def read_hex(path):
 
 def test_vectors_regenerate(tmp_path):
     committed = sorted(p.relative_to(CASES) for p in CASES.rglob("*.hex"))
-    assert len(committed) == len(gen_vectors.SETS) * gen_vectors.CHANNELS * 3
+    assert len(committed) == len(gen_vectors.SETS) * gen_vectors.CHANNELS * 4
     for name in gen_vectors.SETS:
         gen_vectors.write_set(name, tmp_path / name)
     for relative in committed:
         assert (tmp_path / relative).read_bytes() == (CASES / relative).read_bytes(), relative
 
 
-def test_vectors_decode_to_frames():
+@pytest.mark.parametrize("name", ["basic", "thresholds"])
+def test_vectors_decode_to_frames(name):
     for channel in range(gen_vectors.CHANNELS):
-        beats = read_hex(CASES / "basic" / f"rx_ch{channel}.hex")
-        frames = read_hex(CASES / "basic" / f"frames_ch{channel}.hex")
-        index = read_hex(CASES / "basic" / f"index_ch{channel}.hex")
+        beats = read_hex(CASES / name / f"rx_ch{channel}.hex")
+        frames = read_hex(CASES / name / f"frames_ch{channel}.hex")
+        index = read_hex(CASES / name / f"index_ch{channel}.hex")
+        thresholds = read_hex(CASES / name / f"threshold_ch{channel}.hex")
         assert len(beats) == 512 * len(index) and len(frames) == 114 * len(index)
+        assert len(thresholds) == len(index)
         for k, entry in enumerate(index):
             received = [sum(beats[512 * k + 4 * j + n] << (32 * n) for n in range(4))
                         for j in range(code.COLUMNS)]
             expected = frames[114 * k:114 * (k + 1)]
-            assert frame.frame(channel, k, k % 4, received, decode(received)) == expected
+            result = decode(received, thresholds[k])
+            assert frame.frame(channel, k, k % 4, received, result) == expected
             assert expected[0] & ((1 << 72) - 1) == entry
+
+
+def test_threshold_groups_cover_every_value():
+    used = set()
+    for channel in range(gen_vectors.CHANNELS):
+        thresholds = read_hex(CASES / "thresholds" / f"threshold_ch{channel}.hex")
+        groups = [t for k, t in enumerate(thresholds) if k == 0 or thresholds[k - 1] != t]
+        assert groups == gen_vectors.GROUP_THRESHOLDS[channel]
+        used |= set(groups)
+    assert used == set(range(8)) - {gen_vectors.THRESHOLD}
+    assert gen_vectors.GROUP_THRESHOLDS[2][:2] == [0, 1]
+
+
+def test_dense_set_is_rich():
+    for channel in range(gen_vectors.CHANNELS):
+        index = read_hex(CASES / "dense" / f"index_ch{channel}.hex")
+        status = [entry >> 16 & 0xFF for entry in index]
+        iterations = [entry >> 24 & 0xFF for entry in index]
+        before = [entry >> 32 & 0xFFFF for entry in index]
+        assert status.count(FAILED) == 4 and status.count(CORRECTED) == 4
+        assert all(b >= 1500 for b, s in zip(before, status) if s == FAILED)
+        assert all(i >= 8 for i, s in zip(iterations, status) if s == CORRECTED)
 
 
 # THROUGHPUT
