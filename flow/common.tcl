@@ -237,10 +237,23 @@ proc window {values} {
 # and divided flops that talk to each other, by late arrivals at the slow corner.
 proc report_clock_figures {file} {
     set out [open $file w]
+    # A register behind a clock mux is listed under the master clock too, so
+    # it is counted only under the divided clock.
+    set divided_pins {}
+    foreach clock [all_clocks] {
+        if {[get_name $clock] ne "core_clk"} {
+            foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
+                lappend divided_pins [get_full_name $pin]
+            }
+        }
+    }
     foreach clock [all_clocks] {
         set name [get_name $clock]
         set late {}
         foreach pin [all_registers -clock $name -clock_pins] {
+            if {$name eq "core_clk" && [lsearch -exact $divided_pins [get_full_name $pin]] >= 0} {
+                continue
+            }
             set value [clock_arrival $pin max]
             if {$value ne ""} {
                 lappend late $value

@@ -133,6 +133,65 @@ dict for {name iterms} $memory_loads {
 }
 detailed_placement
 
+# DIVIDER READERS
+# Registers that read the count sit on ordinary leaves, hundreds of ps after
+# the count registers. Hold repair would pad their D pins, which also delays
+# the other inputs of the same gate: at the top that cost rst_div 139 ps of
+# setup from chan_rst_n. The delay goes on the gate input that the count
+# drives instead, also behind the inverters that the divided clocks share.
+if {$divider_reader_delays} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set clock_cone {}
+    set clock_muxes {}
+    foreach pin $divided_clock_pins {
+        set mux [get_cells -of_objects [get_pins $pin]]
+        lappend clock_muxes [get_full_name $mux]
+        foreach cell [get_fanin -to [get_pins -of_objects $mux -filter "direction == input"] -only_cells -flat] {
+            lappend clock_cone [get_full_name $cell]
+        }
+    }
+    set readers {}
+    foreach pin [get_pins $divider_clock_pins] {
+        set output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+        set nets [list [get_nets -of_objects $output]]
+        while {[llength $nets] > 0} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach load [get_pins -of_objects $net -filter "direction == input"] {
+                set cell [get_cells -of_objects $load]
+                set master [get_property [get_lib_cells -of_objects $cell] name]
+                set name [get_full_name $cell]
+                if {[lsearch -exact $clock_muxes $name] >= 0 || [get_property $load is_register_clock]} {
+                    continue
+                }
+                if {[string match BUF* $master] || [lsearch -exact $clock_cone $name] >= 0} {
+                    lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+                } else {
+                    lappend readers $load
+                }
+            }
+        }
+    }
+    foreach load $readers {
+        set paths [find_timing_paths -path_delay min -through $load -corner fast]
+        if {[llength $paths] == 0} {
+            continue
+        }
+        set slack [get_property [lindex $paths 0] slack]
+        set count [expr {int(ceil(($cts_hold_margin - $slack) / $divider_delay_step))}]
+        set name [get_full_name $load]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -load_pins [get_pins $name] -buffer_cell $divider_delay_cell \
+                -buffer_name divider_delay -net_name divider_delay_net
+        }
+        if {$count > 0} {
+            puts "cts: $count delay buffers before $name (hold slack [format %.1f $slack] ps)"
+        }
+    }
+    detailed_placement
+}
+
 # TIMING REPAIR
 set ::clock_tree_built 1
 read_constraints

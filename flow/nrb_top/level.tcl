@@ -40,6 +40,9 @@ set hold_buffer_percent 40
 set clock_cluster_diameter 40
 set cts_setup_margin 10
 set shift_hold_margin 10
+set divider_reader_delays 1
+set divider_delay_cell BUFx2_ASAP7_75t_R
+set divider_delay_step 10    ;# ps a buffer at the fast corner, a little under what it gives
 # The hold chain from the divider's count into rst_div needs threshold
 # swaps to win back its setup. The top is near 1 % SLVT, far below the limit.
 set hold_repair_options {}
