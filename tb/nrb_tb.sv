@@ -725,6 +725,8 @@ module nrb_tb;
 
     // BACK-PRESSURE
     task automatic test_backpressure();
+        int target [CHANNELS];
+        int stall_order[$] = '{0, 0, 24, 0, 2, 0, 0, 0, 24, 0, 1, 0};
         use_set("random", 0, PHY_LATENCY_MAX);
         order_checked = 0;
         ready_mode = READY_STRETCH;
@@ -741,6 +743,29 @@ module nrb_tb;
         ready_mode = READY_RANDOM;
         ready_percent = 40;
         wait_all_commands(10, 200000);
+        set_enable(4'h0);
+        wait_drained(200000);
+        check_counters();
+
+        // Long stalls fill every completion queue, and the buffers of clean and corrected codewords are received
+        // into again while their frames still wait.
+        use_set("basic", 0, PHY_LATENCY_MAX);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            order_by_iterations(channel, stall_order);
+            target[channel] = commands_sent[channel] + 12;
+        end
+        ready_mode = READY_NEVER;
+        start_traffic(4'hF);
+        for (int stall = 0; stall < 2; stall++) begin
+            wait_cycles(12000);
+            ready_mode = READY_ALWAYS;
+            wait_cycles(1500);
+            ready_mode = READY_NEVER;
+        end
+        ready_mode = READY_ALWAYS;
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            wait_commands(channel, target[channel], 100000);
+        end
         set_enable(4'h0);
         wait_drained(200000);
         check_counters();
@@ -925,9 +950,16 @@ module nrb_tb;
         plan_fault(3, 4, FAULT_LONG, 600);
         gap_percent[3] = 20;
 
+        // The next first beat ends a short codeword near the word at which its buffer may be dispatched. A whole
+        // codeword follows each one, so that a load started on the freed buffer would meet new data.
+        for (int ordinal = 12; ordinal < 24; ordinal += 2) begin
+            plan_fault(0, ordinal, FAULT_SHORT, 2 * LOAD_WORDS - 8 + ordinal / 2);
+        end
+
         write_register(ADDR_IRQ_ENABLE, 32'h0000_00F0);
         start_traffic(4'hF);
         wait_all_commands(12, 200000);
+        wait_commands(0, 26, 100000);
         set_enable(4'h0);
         wait_drained(100000);
         check_counters();

@@ -7,6 +7,7 @@ package nrb_tb_pkg;
     localparam int CHANNELS       = 4;
     localparam int CODEWORD_BEATS = 512;
     localparam int PAYLOAD_BEATS  = 112;
+    localparam int LOAD_WORDS     = 171;        // receive words in a buffer when its load may start
     localparam int FRAME_BEATS    = 114;
     localparam int MAX_CODEWORDS  = 64;
     localparam int MAX_COMMANDS   = 512;
