@@ -180,6 +180,10 @@ if {$divider_reader_delays} {
         }
         set slack [get_property [lindex $paths 0] slack]
         set count [expr {int(ceil(($cts_hold_margin - $slack) / $divider_delay_step))}]
+        # The count's own next state runs through some of these gates, so
+        # the chain stops short of what setup through the pin can give.
+        set setup_slack [get_property [lindex [find_timing_paths -path_delay max -through $load -corner slow] 0] slack]
+        set count [expr {min($count, int(($setup_slack - $cts_setup_margin) / $divider_delay_slow_step))}]
         set name [get_full_name $load]
         for {set index 0} {$index < $count} {incr index} {
             insert_buffer -load_pins [get_pins $name] -buffer_cell $divider_delay_cell \

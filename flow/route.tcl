@@ -16,6 +16,30 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $route_setup_margin -skip_vt_swap
 repair_timing -setup -repair_tns 10
 repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
+
+# TEST CONTROL TREES
+# scan_en and scan_mode are held constant in both modes, so repair leaves
+# their buffer trees alone, but sign-off holds them to the 320 ps slew limit.
+# The first routed partition had an INVx1 on scan_en driving eight buffers
+# at 377 ps. The flow's own buffers and inverters on them get four times
+# drive.
+foreach port {scan_en scan_mode} {
+    set nets [list [get_nets -of_objects [get_ports $port]]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            set master [get_property [get_lib_cells -of_objects $cell] name]
+            if {[string first / [get_full_name $cell]] >= 0
+                || ![regexp {^(BUF|INV)x[0-9]+f?_ASAP7_75t_(L|R|SL)$} $master -> kind vt]} {
+                continue
+            }
+            replace_cell $cell [lindex [get_lib_cells */${kind}x4_ASAP7_75t_$vt] 0]
+            lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        }
+    }
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repaired.rpt
 

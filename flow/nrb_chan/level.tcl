@@ -14,6 +14,7 @@ set picture_width 700
 set signal_layers M2-M6
 set clock_layers M4-M6
 set pin_layer M5
+set strap_pitch 2.7                  ;# half the top's pitch: at 5.4 um the partition dropped 0.72 % against 0.5 %
 set power_pin_layer M6
 set power_upper_grid 0
 
@@ -41,6 +42,7 @@ set shift_hold_margin 10
 set divider_reader_delays 0    ;# hold repair mends the partition readers without a setup loss
 set divider_delay_cell BUFx2_ASAP7_75t_R
 set divider_delay_step 10    ;# ps a buffer at the fast corner, a little under what it gives
+set divider_delay_slow_step 30    ;# ps a buffer at the slow corner, a little over
 set hold_repair_options {-skip_vt_swap}
 set cts_hold_margin 15                 ;# hold inside the partition reads 4 to 6 ps worse in flat timing
 

@@ -16,6 +16,7 @@ set picture_width 3400
 set signal_layers M2-M7
 set clock_layers M4-M7
 set pin_layer M5
+set strap_pitch 5.4
 set power_pin_layer M9
 set power_upper_grid 1
 set upper_pitch 12.5
@@ -43,6 +44,7 @@ set shift_hold_margin 10
 set divider_reader_delays 1
 set divider_delay_cell BUFx2_ASAP7_75t_R
 set divider_delay_step 10    ;# ps a buffer at the fast corner, a little under what it gives
+set divider_delay_slow_step 30    ;# ps a buffer at the slow corner, a little over
 # The hold chain from the divider's count into rst_div needs threshold
 # swaps to win back its setup. The top is near 1 % SLVT, far below the limit.
 set hold_repair_options {}
