@@ -752,7 +752,7 @@ module nrb_tb;
         use_set("basic", 0, PHY_LATENCY_MAX);
         for (int channel = 0; channel < CHANNELS; channel++) begin
             order_by_iterations(channel, stall_order);
-            target[channel] = commands_sent[channel] + 12;
+            target[channel] = commands_sent[channel] + 24;
         end
         ready_mode = READY_NEVER;
         start_traffic(4'hF);
@@ -762,10 +762,15 @@ module nrb_tb;
             wait_cycles(1500);
             ready_mode = READY_NEVER;
         end
-        ready_mode = READY_ALWAYS;
+
+        // A slow upstream keeps each unload busy when a clean decode ends, so its entry waits behind the frame
+        // in flight while the freed buffer is reserved again.
+        ready_mode = READY_RANDOM;
+        ready_percent = 35;
         for (int channel = 0; channel < CHANNELS; channel++) begin
-            wait_commands(channel, target[channel], 100000);
+            wait_commands(channel, target[channel], 200000);
         end
+        ready_mode = READY_ALWAYS;
         set_enable(4'h0);
         wait_drained(200000);
         check_counters();
