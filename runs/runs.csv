@@ -12,3 +12,14 @@ top_bounded_scan_ports,nrb_top,place,11134,117.5,0.0,10.7,,,2174.5,,2.03,04_top_
 flat_func_ss,flat,route,,3.4,,-24.4,,,,,,09_clock_and_flat_timing.rst
 flat_func_ff,flat,route,,168.4,,-32.7,,,,,,09_clock_and_flat_timing.rst
 flat_shift_ss,flat,route,,2727.8,,-266.3,,,,,,09_clock_and_flat_timing.rst
+chan_cts_first,nrb_chan,cts,77566,0.1,0.0,-207.5,,,10799.2,57.21,34.05,11_partition_clock_tree.rst
+chan_cts_listed_nets,nrb_chan,cts,83749,-173.2,-138707.5,-43.0,,,11316.2,59.32,13.77,11_partition_clock_tree.rst
+chan_cts_count_unscanned,nrb_chan,cts,73951,0.8,0.0,1.0,,,,55.49,30.52,11_partition_clock_tree.rst
+chan_cts_hold_no_swaps,nrb_chan,cts,74315,6.4,0.0,-2.2,,,10562.7,56.24,20.01,11_partition_clock_tree.rst
+chan_route_signoff_1,nrb_chan,route,75137,17.4,,-31.3,0,0,,56.12,29.90,12_partition_signoff.rst
+chan_route_signoff_2,nrb_chan,route,75383,24.8,,11.0,0,0,10538.8,56.15,31.17,12_partition_signoff.rst
+top_cts_first,nrb_top,cts,15251,-5.5,-11.2,-100.2,,,2576.0,63.14,0.90,13_top_clock_tree_and_route.rst
+top_route_padded_at_d,nrb_top,route,20615,-139.4,-3602.7,4.9,0,0,3026.9,63.40,1.13,13_top_clock_tree_and_route.rst
+top_route_second_views,nrb_top,route,21096,5.9,0.0,11.4,0,0,,63.42,1.97,13_top_clock_tree_and_route.rst
+top_route_final_views,nrb_top,route,23835,-28.7,-3631.9,12.9,0,0,3336.2,63.58,1.83,13_top_clock_tree_and_route.rst
+top_route_clean_checkout,nrb_top,route,21966,1.3,0.0,0.6,0,0,3107.3,63.45,1.15,13_top_clock_tree_and_route.rst
