@@ -723,6 +723,31 @@ module nrb_tb;
         rate_run(4, 16, "worstorder_interval_cycles", 1);
     endtask
 
+    // BUFFERS AFTER A DRAIN
+    // With nothing answered, an idle channel must reserve all three buffers at once and then wait for the
+    // reservations to time out.
+    task automatic check_buffers_free();
+        int first [CHANNELS];
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            first[channel] = commands_sent[channel];
+            for (int ordinal = first[channel]; ordinal < first[channel] + 4; ordinal++) begin
+                plan_fault(channel, ordinal, FAULT_MISSING, 0);
+            end
+        end
+        start_traffic(4'hF);
+        wait_cycles(3000);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            if (commands_sent[channel] != first[channel] + 3) begin
+                error($sformatf("channel %0d sent %0d commands to an idle PHY, expected 3", channel,
+                                commands_sent[channel] - first[channel]));
+            end
+        end
+        set_enable(4'h0);
+        wait_drained(20000);
+        wait_cycles(9000);
+        check_counters();
+    endtask
+
     // BACK-PRESSURE
     task automatic test_backpressure();
         int target [CHANNELS];
@@ -774,6 +799,7 @@ module nrb_tb;
         set_enable(4'h0);
         wait_drained(200000);
         check_counters();
+        check_buffers_free();
     endtask
 
     // APB REGISTERS
