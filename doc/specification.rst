@@ -248,7 +248,7 @@ The block has two reset domains.
   or more after ``rst_n`` rises. The first command goes to the lowest
   enabled die. Counting the first core edge that samples ``rst_n`` high as
   edge 1, every divider's count is 0 in the core cycle that begins at edge
-  15 and steps by one in every cycle after it, so ``chc_phase`` and
+  16 and steps by one in every cycle after it, so ``chc_phase`` and
   ``up_phase`` follow a fixed pattern from that edge on. The APB side is not
   touched, and the configuration is copied again to the core side after
   the reset.

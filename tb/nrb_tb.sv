@@ -213,16 +213,13 @@ module nrb_tb;
 
     // DIVIDER RESTART
     // The count is 0 in the cycle that begins at a fixed core edge after the release, so every phase output is
-    // known REALIGN_DELAY edges later. An offset common to all five counts is seen only here. The RTL restarts one
-    // edge after RESTART_EDGE, and both edges are accepted until the two are brought together.
+    // known REALIGN_DELAY edges later. An offset common to all five counts is seen only here.
     always @(posedge core_clk) begin
         logic [1:0] restart_phase;
-        logic [1:0] late_phase;
         restart_phase = 2'(REALIGN_DELAY - RESTART_EDGE);
-        late_phase = restart_phase - 2'd1;
         if (cycle == reset_rise + REALIGN_DELAY) begin
             for (int channel = 0; channel < CHANNELS; channel++) begin
-                if (chan_phase[channel] !== restart_phase && chan_phase[channel] !== late_phase) begin
+                if (chan_phase[channel] !== restart_phase) begin
                     error($sformatf("ch%0d_phase is %0d %0d edges after the reset release, expected %0d",
                                     channel, chan_phase[channel], REALIGN_DELAY + 1, restart_phase));
                 end
@@ -230,9 +227,6 @@ module nrb_tb;
             if (up_phase !== ~chan_phase[0][0]) begin
                 error($sformatf("up_phase is %b %0d edges after the reset release, expected %b",
                                 up_phase, REALIGN_DELAY + 1, ~chan_phase[0][0]));
-            end
-            if (chan_phase[0] === late_phase) begin
-                $display("dividers restarted at core edge %0d after the reset release", RESTART_EDGE + 1);
             end
         end
     end

@@ -14,7 +14,7 @@ package nrb_tb_pkg;
 
     // TIMING RULES
     localparam int RESET_SEQUENCE      = 64;    // core cycles from the rst_n release to the first transfer
-    localparam int RESTART_EDGE        = 15;    // core edge after the release that begins the cycle of count 0
+    localparam int RESTART_EDGE        = 16;    // core edge after the release that begins the cycle of count 0
     localparam int REALIGN_DELAY       = 56;    // neighbours re-derive their dividers this long after the release
     localparam int RELEASE_SLACK       = 4;     // allowance for synchronizing the rst_n release
     localparam int RESET_REACH         = 4;     // rst_n must reach the port registers within its minimum length
