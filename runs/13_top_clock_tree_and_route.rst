@@ -86,6 +86,36 @@ top's core registers at 699 to 789 ps and its div2 registers at 734 to
 finds no miss, but it leaves only 1.3 ps of setup and 0.6 ps of hold, so
 the div_run path above is still the one to watch.
 
+First sign-off run
+------------------
+
+The top's first whole run, on the signed-off partition, passed timing in
+func mode at all three corners, routing, LVS, the clock checks and the
+bench. It failed four checks:
+
+.. code-block:: text
+
+   FAIL  ir          fail drop/VDD: 7.3023 % (at most 2), 51.1 mV at u_chan0 (91.284, 80.007)
+   FAIL  slack       fail hold/shift/SS: -0.35916 ns (at least 0), u_apb/u_config_xfer/held[30]$_DFF_P_/QN
+                     to u_apb/cfg_threshold[10]$_DFF_P_/D; 66 of 7452 endpoints miss
+   FAIL  electrical  fail slew/func/SS: 2 pins over; worst load_slew11570/A 0.3654 ns (at most 0.32),
+                     u_clkgen/u_apb_mux/u_sel_inv/Y 0.3553 ns
+   FAIL  sdc         fail output_delay/func: ch0_cmd_data[0], ... and 37 more: [0.3058, 1.582] ns against
+                     the mean clock arrival at SS (min at most 0, max at least 1.2766)
+
+* The drop is inside the partitions, which draw 84 mW each through the
+  top's M7 straps at 12.5 um. The top grid over the partitions has to be
+  denser or wider before the next run.
+* In shift the pclk tree reaches its registers about 350 ps before the
+  core tree, and the flow's shift hold repair left 66 ends.
+* The select inverter of the APB clock mux is an RTL instance on the
+  scan_mode tree, which the flow does not resize.
+* The command outputs are budgeted on div4_clk, which has no register at
+  the top, so their minimum delay has no arrival to count from. This is a
+  constraint fault.
+
+The misses stand in ``signoff/pending`` with their figures.
+
 Not done
 --------
 
