@@ -102,3 +102,25 @@ the figures moved by under 3 ps: worst hold -24.4 ps at SS and -32.7 ps
 at FF, and 14 clock figures above target as before.
 The partition's own clock targets (300 ps from its pin) are not judged
 separately, only the insertion from the block pin.
+
+Final builds
+------------
+
+We ran both scripts again on the builds that went to sign-off (partition
+of the third sign-off run, top of ``top_route_clean_checkout``), with the
+sign-off extraction where it exists.
+
+.. code-block:: text
+
+   clock_report: 37 figures, 23 above target
+   flat_timing func slow: 49 clock pairs, 1 negative slacks, worst setup -39.7 ps, worst hold 1.5 ps
+   flat_timing func fast: 49 clock pairs, 1 negative slacks, worst setup 73.4 ps, worst hold -9.4 ps
+   flat_timing shift slow: 1 clock pairs, 1 negative slacks, worst setup 2580.5 ps, worst hold -356.9 ps
+   flat_timing shift fast: 1 clock pairs, 1 negative slacks, worst setup 3717.5 ps, worst hold -213.3 ps
+
+The partition's own sign-off passes setup and hold, so the flat setup
+miss between core registers comes from the top's tree, which reaches its
+registers later than the partition's (mean 704.7 ps against 572 to 606
+ps). The receive-input hold miss and the shift hold miss are the ones
+described above. Both scripts exit with 1, and their rows in
+``signoff/pending`` carry these figures.
