@@ -210,8 +210,9 @@ data bits 11 to 31, which no register field takes.
 Supply enters the top through the bump array above the block. VDD bumps
 stand every 50 um in both directions starting 25 um from the die corner,
 and VSS bumps on the same pitch 25 um further in both directions. Only
-bumps whose 16 um pad lies on the die count. Each bump feeds every M9
-strap of its net under its pad, at the pad's centre height.
+bumps whose 16 um pad lies on the die count. Each pad lands on every M9
+strap of its net that passes under it, over the pad's whole height, so the
+feed points stand one strap width apart along that stretch of strap.
 ``signoff/power_sources.tcl`` computes these points from a layout's die
 and straps::
 

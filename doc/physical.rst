@@ -88,6 +88,14 @@ edge of the core window and divided crossing flip-flops at the early edge
 of theirs, so each tree keeps its own skew within 60 ps while the crossing
 flops lie within 80 ps of each other.
 
+In shift mode ``scan_clk`` enters the pclk root mux and the core root
+mux together. The core root reaches the div2 registers through the core
+tree, the divider and the div2 tree, about 450 ps after the pclk tree
+reaches its registers. The scan leg of the top's pclk mux therefore gets a
+chain of buffers after the tree is built, which brings the pclk registers
+to 40 ps ahead of the mean of the others. Functional mode never uses that
+leg.
+
 Every level runs its own divider from ``core_clk``. ``div_run`` and the
 core-family reset reach all five dividers through two registers, one in
 the top and one at the partition pin, so all divided edges align.
@@ -115,11 +123,14 @@ Power
 -----
 
 * Partitions: M1 and M2 follow-pins, M5 and M6 straps, supply pins on M6.
-* Top: M8 and M9 straps over the whole die, joined to the partitions' M6
-  pins through M7 vias. The strip uses the partitions' lower grid.
+* Top: M7, M8 and M9 straps over the whole die at a 5.4 um pitch, VDD and
+  VSS alternating, joined to the partitions' M6 pins through V6. The strip
+  uses the partitions' lower grid. At a 12.5 um pitch the first routed top
+  dropped 7.3 % over the partitions, each of which draws 84 mW.
 * Supply enters through a bump array above the block, one VDD and one VSS
-  bump every 50 um in each direction, offset by 25 um, each a feed point
-  under a 16 um pad. These are the top's sign-off sources.
+  bump every 50 um in each direction, offset by 25 um. Each 16 um pad feeds
+  the M9 straps of its net under it over its whole height. These are the
+  top's sign-off sources.
 * The static IR-drop budget of 2.5 % per rail is split 0.5 % inside a
   partition and 2.0 % from the bumps to the partition pins, because the
   path through the thin M9 dominates. Macros count 3, 4 and 5 mW

@@ -22,7 +22,7 @@ repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
 # their buffer trees alone, but sign-off holds them to the 320 ps slew limit.
 # The first routed partition had an INVx1 on scan_en driving eight buffers
 # at 377 ps. The flow's own buffers and inverters on them get four times
-# drive.
+# drive, and so do the RTL inverters that the level names.
 foreach port {scan_en scan_mode} {
     set nets [list [get_nets -of_objects [get_ports $port]]]
     while {[llength $nets] > 0} {
@@ -31,7 +31,8 @@ foreach port {scan_en scan_mode} {
         foreach load [get_pins -of_objects $net -filter "direction == input"] {
             set cell [get_cells -of_objects $load]
             set master [get_property [get_lib_cells -of_objects $cell] name]
-            if {[string first / [get_full_name $cell]] >= 0
+            set rtl_cell [expr {[string first / [get_full_name $cell]] >= 0}]
+            if {($rtl_cell && [lsearch -exact $test_control_rtl_cells [get_full_name $cell]] < 0)
                 || ![regexp {^(BUF|INV)x[0-9]+f?_ASAP7_75t_(L|R|SL)$} $master -> kind vt]} {
                 continue
             }

@@ -6,6 +6,87 @@ source flow/common.tcl
 load_stage_corners 4_cts
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
+
+# SHIFT CLOCK ROOTS
+# In shift mode scan_clk enters the pclk root mux and the core root mux. The
+# core root reaches the div2 registers through the core tree, the divider and
+# the div2 tree, about 450 ps after the pclk tree reaches its own, and every
+# pclk to div2 path would need that much hold delay. The scan leg of the pclk
+# mux gets a delay chain instead, which functional mode never uses. It stops
+# a little short, so that the many status paths from div2 back to pclk keep
+# their hold too. Its buffers are kept from later repair, which sees them on
+# no timed path.
+proc tree_clock_pins {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|ICG)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend found [get_pins [plain_name $inst]/CLK]
+            }
+        }
+    }
+    return $found
+}
+
+proc mean_arrival {pins} {
+    set values {}
+    foreach pin $pins {
+        set arrival [clock_arrival $pin max]
+        if {$arrival ne ""} {
+            lappend values $arrival
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+set block [ord::get_db_block]
+foreach pin_name $shift_delay_pins {
+    set mux [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin_name]]]]
+    foreach iterm [$mux getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set root [$iterm getNet]
+        }
+    }
+    set own [tree_clock_pins $root]
+    set own_names [lmap pin $own {get_full_name $pin}]
+    set others {}
+    foreach pin [all_registers -clock_pins] {
+        if {[lsearch -exact $own_names [get_full_name $pin]] < 0} {
+            lappend others $pin
+        }
+    }
+    set target [expr {[mean_arrival $others] - $shift_delay_lead}]
+    set added 0
+    while {[mean_arrival $own] + $shift_delay_step < $target} {
+        insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $shift_delay_cell \
+            -buffer_name shift_clock_delay -net_name shift_clock_delay_net
+        estimate_parasitics -placement
+        incr added
+    }
+    foreach inst [$block getInsts] {
+        if {[string match shift_clock_delay* [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+    puts [format "shift clock: %d buffers before %s, its registers at %.1f ps against %.1f ps" \
+        $added $pin_name [mean_arrival $own] $target]
+}
+detailed_placement
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $shift_hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement

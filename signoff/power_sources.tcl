@@ -51,13 +51,15 @@ foreach line [split [string range $text $start $end] \n] {
         if {$ey eq "*"} {
             set ey $sy
         }
-        dict lappend straps $net [list [expr {$sx / double($dbu)}] [expr {min($sy, $ey) / double($dbu)}] [expr {max($sy, $ey) / double($dbu)}]]
+        dict lappend straps $net [list [expr {$sx / double($dbu)}] [expr {min($sy, $ey) / double($dbu)}] \
+            [expr {max($sy, $ey) / double($dbu)}] [expr {$width / double($dbu)}]]
     }
 }
 
 # FEED POINTS
-# Each bump feeds every strap of its net that passes under its pad, at the
-# pad's centre height.
+# A pad lands on every strap of its net that passes under it, over the pad's
+# whole height. Sign-off takes each point as a square of the strap's width,
+# so the points stand one strap width apart from one pad edge to the other.
 set half [expr {$pad_size / 2.0}]
 foreach net {VDD VSS} {
     if {![llength [dict get $straps $net]]} {
@@ -70,11 +72,14 @@ foreach net {VDD VSS} {
         for {set x [expr {$die_x0 + $first}]} {$x + $half <= $die_x1} {set x [expr {$x + $bump_pitch}]} {
             set fed 0
             foreach strap [dict get $straps $net] {
-                lassign $strap sx sy0 sy1
-                if {abs($sx - $x) <= $half && $y >= $sy0 && $y <= $sy1} {
-                    lappend points [format {["%s", %.3f, %.3f]} $layer $sx $y]
-                    set fed 1
+                lassign $strap sx sy0 sy1 width
+                if {abs($sx - $x) > $half || $y - $half < $sy0 || $y + $half > $sy1} {
+                    continue
                 }
+                for {set point [expr {$y - $half + $width / 2.0}]} {$point < $y + $half} {set point [expr {$point + $width}]} {
+                    lappend points [format {["%s", %.3f, %.3f]} $layer $sx $point]
+                }
+                set fed 1
             }
             if {!$fed} {
                 puts stderr [format "no %s strap under the %s bump at (%.1f, %.1f)" $layer $net $x $y]

@@ -39,6 +39,7 @@ set hold_buffer_percent 20
 set clock_cluster_diameter 40
 set cts_setup_margin 10
 set shift_hold_margin 10
+set shift_delay_pins {}
 set divider_reader_delays 0    ;# hold repair mends the partition readers without a setup loss
 set divider_delay_cell BUFx2_ASAP7_75t_R
 set divider_delay_step 10    ;# ps a buffer at the fast corner, a little under what it gives
@@ -47,6 +48,7 @@ set hold_repair_options {-skip_vt_swap}
 set cts_hold_margin 15                 ;# hold inside the partition reads 4 to 6 ps worse in flat timing
 
 # ROUTING
+set test_control_rtl_cells {}
 set route_setup_margin 5
 set route_hold_margin 10
 set fill_cells {}

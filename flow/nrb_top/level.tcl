@@ -19,7 +19,9 @@ set pin_layer M5
 set strap_pitch 5.4
 set power_pin_layer M9
 set power_upper_grid 1
-set upper_pitch 12.5
+# A partition draws 84 mW under the top grid. At a 12.5 um pitch on M7 to M9
+# the first routed top dropped 7.3 % there, against 2 % for the top's share.
+set upper_pitch 5.4
 set upper_offset 3.0
 
 # MACROS
@@ -40,7 +42,11 @@ set memory_clock_cell BUFx12_ASAP7_75t_L
 set hold_buffer_percent 40
 set clock_cluster_diameter 40
 set cts_setup_margin 10
-set shift_hold_margin 10
+set shift_hold_margin 20
+set shift_delay_cell BUFx4_ASAP7_75t_R
+set shift_delay_step 30               ;# ps a buffer gives at the slow corner
+set shift_delay_lead 40               ;# ps the pclk registers stay ahead of the rest
+set shift_delay_pins {u_clkgen/u_apb_mux/u_mux/B1}   ;# scan leg of the pclk root mux
 set divider_reader_delays 1
 set divider_delay_cell BUFx2_ASAP7_75t_R
 set divider_delay_step 10    ;# ps a buffer at the fast corner, a little under what it gives
@@ -51,6 +57,7 @@ set hold_repair_options {}
 set cts_hold_margin 15                 ;# hold inside the partition reads 4 to 6 ps worse in flat timing
 
 # ROUTING
+set test_control_rtl_cells {u_clkgen/u_apb_mux/u_sel_inv}   ;# an INVx2 on the scan_mode tree reached 355 ps
 set route_setup_margin 5
 set route_hold_margin 10
 set fill_cells {}
