@@ -100,8 +100,8 @@ Ports                                        Clock     Share  Delay (ps)
 
 The partition budgets are our own. Every functional partition pin meets a
 register on both sides, so each cycle is shared in half. For the channel
-lanes, which pass straight from a top port to a partition pin, the two
-levels must agree:
+lanes, which pass from a top port through one port buffer to a partition
+pin, the two levels must agree:
 
 * ``rx_*`` is given 40 % of div2 at the top port and 50 % at the partition
   pin, which leaves 10 % (142 ps) for the top's wire from the south edge

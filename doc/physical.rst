@@ -53,10 +53,13 @@ Signals route on M2 to M6. The supply pins are on M6.
 Top
 ~~~
 
-The die is 691.2 um by 252.72 um. The four partitions sit in a row along
+The die is 691.2 um by 257.04 um. The four partitions sit in a row along
 the south edge, ``u_chan0`` at the west, with 10.8 um channels between
 them and west of each one (at most 12 um is allowed). Each partition's PHY
-pins lie on the die's south edge directly under its own pins, and the
+pins lie on the die's south edge directly under its own pins. A band of
+rows 4.32 um high under the partitions holds the buffers of these ports,
+which sign-off requires at every switching port, and the hold delay of the
+receive inputs. The
 phase pins of channel ``c`` lie in the channel west of its partition. The
 top's strip along the north edge is 91.8 um high, which fits the 84 um
 staging buffers with their halos. Each staging buffer sits directly north

@@ -200,22 +200,6 @@ proc partition_port {iterm} {
 }
 
 # Nets that run from a port straight to a pin of a hardened partition.
-proc pass_through_nets {} {
-    global partition_names
-    set nets {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[lsearch -exact $partition_names [[$inst getMaster] getName]] < 0} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            if {[partition_port $iterm] ne ""} {
-                lappend nets [$iterm getNet]
-            }
-        }
-    }
-    return $nets
-}
-
 # Clock arrival at a register's clock pin, late or early, in ps.
 proc clock_arrival {pin which} {
     set value [get_property $pin arrival_${which}_rise]

@@ -16,11 +16,6 @@ detailed_placement
 
 # REPAIR
 estimate_parasitics -placement
-# A wire from a port straight to a partition pin gets no buffer, which the
-# rows under the partitions could not hold.
-foreach net [pass_through_nets] {
-    $net setDoNotTouch 1
-}
 buffer_ports
 repair_design
 detailed_placement

@@ -175,8 +175,8 @@ check macros {
             set partition [find_macro u_chan$channel nrb_chan]
             lappend orientations [$partition getOrient]
             lassign [box_microns [$partition getBBox]] x0 y0 x1 y1
-            if {abs($y0 - $core_y0) > 0.1} {
-                lappend faults "u_chan$channel not on the south edge"
+            if {abs($y0 - $core_y0 - $port_band) > 0.1} {
+                lappend faults "u_chan$channel not on the port band"
             }
             if {$previous_x1 ne "" && $x0 - $previous_x1 > 12.0} {
                 lappend faults "channel west of u_chan$channel is [format %.2f [expr {$x0 - $previous_x1}]] um wide"

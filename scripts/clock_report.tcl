@@ -67,12 +67,25 @@ foreach level [concat nrb_top $partitions] {
 }
 
 # INSERTION AND SKEW
+# A register behind a divided clock's mux is reached by core_clk too, so it
+# is counted only under the divided clock.
+set divided_pins {}
+foreach clock [all_clocks] {
+    if {[get_name $clock] ne "core_clk"} {
+        foreach pin [all_registers -clock [get_name $clock] -edge_triggered -clock_pins] {
+            dict set divided_pins [get_full_name $pin] 1
+        }
+    }
+}
 set all_latency {}
 set latency_of {}
 foreach level [dict keys $families] {
     dict for {family clock} [dict get $families $level] {
         set pins {}
         dict for {pin latency} [sink_latencies $clock] {
+            if {$family eq "core" && [dict exists $divided_pins $pin]} {
+                continue
+            }
             if {[level_of $pin] eq $level} {
                 dict set pins $pin $latency
             }

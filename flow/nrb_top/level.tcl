@@ -4,7 +4,8 @@ set partition_channel 10.8             ;# also west of each partition, for its p
 set strip_height 91.8
 set core_margin 1.08
 set die_width [expr {4 * $partition_size + 5 * $partition_channel + 2 * $core_margin}]
-set die_height [expr {$partition_size + $strip_height + 2 * $core_margin}]
+set port_band 4.32                    ;# rows under the partitions for the buffers of the channel ports
+set die_height [expr {$port_band + $partition_size + $strip_height + 2 * $core_margin}]
 set partition_names {nrb_chan}
 set level_lefs {build/nrb_chan/nrb_chan.lef}
 set level_libs {build/nrb_chan/nrb_chan_slow.lib}
@@ -81,20 +82,22 @@ proc core_box {} {
                  [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
 }
 
-# The partitions stand in a row on the south edge in one orientation. Each
+# The partitions stand in a row on the south edge in one orientation, above
+# a band of rows for the buffers of the PHY ports. Each
 # staging buffer stands above its partition in the strip, its pins facing
 # the arbiter in the middle.
 proc place_level_macros {} {
-    global partition_size partition_channel strip_height
+    global partition_size partition_channel strip_height port_band
     lassign [core_box] core_x0 core_y0 core_x1 core_y1
-    set strip_y [expr {$core_y0 + $partition_size}]
+    set partition_y [expr {$core_y0 + $port_band}]
+    set strip_y [expr {$partition_y + $partition_size}]
     set stage_height 84.0
     set stage_width 16.72
     set stage_y [snap_y [expr {$strip_y + ($strip_height - $stage_height) / 2.0}]]
     foreach channel {0 1 2 3} {
         set x [expr {$core_x0 + $partition_channel + $channel * ($partition_size + $partition_channel)}]
         set partition [find_macro u_chan$channel nrb_chan]
-        place_macro -macro_name [$partition getName] -location [list $x $core_y0] -orientation R0
+        place_macro -macro_name [$partition getName] -location [list $x $partition_y] -orientation R0
 
         set stage [find_macro "u_stage$channel/*" fakeram_256x128]
         set stage_x [snap_x [expr {$x + ($partition_size - $stage_width) / 2.0}]]
@@ -108,7 +111,7 @@ proc place_level_macros {} {
 # north edge between channels 1 and 2, and the clocks, resets, APB and scan
 # pins are on the west edge beside the strip.
 proc place_level_pins {args} {
-    global partition_size partition_channel pin_layer
+    global partition_size partition_channel pin_layer port_band
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     lassign [core_box] core_x0 core_y0 core_x1 core_y1
@@ -151,7 +154,7 @@ proc place_level_pins {args} {
         }
     }
     set_io_pin_constraint -pin_names $north -region top:$centre1-$centre2
-    set strip_y [expr {$core_y0 + $partition_size}]
+    set strip_y [expr {$core_y0 + $port_band + $partition_size}]
     set_io_pin_constraint -pin_names $west -region left:$strip_y-$core_y1
     place_pins -hor_layers M4 -ver_layers $pin_layer {*}$args
 }
