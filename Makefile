@@ -142,14 +142,19 @@ handoff: gds views
 # The flow at full size through detailed routing, held to its own reports.
 ci-flow: route check-floorplan $(foreach level,$(LEVELS),check-route-$(level))
 
-# Every level rebuilt from a clean tree to GDS, then sign-off and the
-# project's own checks on each.
+# Every level rebuilt from a clean tree to GDS, then sign-off on both levels
+# side by side and the project's own checks. Every step runs, and the target
+# fails if any of them fails.
+OWN_CHECKS := scan-shift reset-xcheck reset-xcheck-netlist equiv layout-metrics flat-timing clock-report
+
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) gds handoff
 	$(MAKE) check-floorplan $(foreach level,$(LEVELS),check-route-$(level))
-	status=0; for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml -j 4 || status=1; \
+	status=0; \
+	$(MAKE) -j 2 $(foreach level,$(LEVELS),signoff-$(level)) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; exit $$status
 
 # PICTURES
