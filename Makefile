@@ -142,17 +142,22 @@ handoff: gds views
 # The flow at full size through detailed routing, held to its own reports.
 ci-flow: route check-floorplan $(foreach level,$(LEVELS),check-route-$(level))
 
-# Every level rebuilt from a clean tree to GDS, then sign-off on both levels
-# side by side and the project's own checks. Every step runs, and the target
+# Every level rebuilt from a clean tree to GDS, then sign-off and the
+# project's own checks. The partition is judged before the top, whose
+# sign-off needs the partition's own pass on the same GDS, and each run's
+# figures are recorded in runs/signoff.csv. Every step runs, and the target
 # fails if any of them fails.
 OWN_CHECKS := scan-shift reset-xcheck reset-xcheck-netlist equiv layout-metrics flat-timing clock-report
+SIGNOFF_JOBS ?= 8
 
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) gds handoff
 	$(MAKE) check-floorplan $(foreach level,$(LEVELS),check-route-$(level))
 	status=0; \
-	$(MAKE) -j 2 $(foreach level,$(LEVELS),signoff-$(level)) || status=1; \
+	for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	done; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; exit $$status

@@ -97,7 +97,15 @@ tree, the divider and the div2 tree, about 450 ps after the pclk tree
 reaches its registers. The scan leg of the top's pclk mux therefore gets a
 chain of buffers after the tree is built, which brings the pclk registers
 to 40 ps ahead of the mean of the others. Functional mode never uses that
-leg.
+leg. What shift hold is left between pclk and div2 is mended at the source
+of the held configuration word, whose delay costs nothing in functional
+mode, and in front of the scan outputs and command lanes. Those buffers are
+kept from later repair, which would see them on no path it checks.
+
+The divider count registers sit on the earliest net of the core tree. The
+register ``div_run``, which feeds their next state, misses setup on skew
+alone from an ordinary leaf (3 ps short after routing), so it is moved one
+level up the tree onto the net that drives its leaf buffer.
 
 Every level runs its own divider from ``core_clk``. ``div_run`` and the
 core-family reset reach all five dividers through two registers, one in

@@ -65,6 +65,24 @@ foreach pin [get_pins $divider_clock_pins] {
     }
 }
 
+# EARLY REGISTERS
+# A register that feeds the divider count, which sits on the earliest net of
+# the tree, can miss setup on skew alone. Such a register moves one level up
+# the tree, onto the net that drives its leaf buffer.
+foreach pattern $early_clock_registers {
+    foreach pin [get_pins $pattern/CLK] {
+        set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set upper [[[$driver getInst] findITerm A] getNet]
+        $iterm disconnect
+        $iterm connect $upper
+        puts "cts: [get_full_name $pin] moved above [[$driver getInst] getName]"
+    }
+}
+
 # SMALL CLOCKS
 # The tree builder leaves a clock net of ten registers or fewer as it is, and
 # sign-off then finds no tree on it.

@@ -87,6 +87,62 @@ foreach pin_name $shift_delay_pins {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# HELD WORDS AND SCAN OUTPUTS
+# The words that cross between pclk and div2 are held still while they are
+# taken, so a delay at their source costs nothing in functional mode. Their
+# shift hold is mended there, because hold buffers at the receiving pins
+# would sit on functional core to div2 paths, and repair under the
+# functional constraints takes them out again.
+foreach pattern $shift_hold_sources {
+    foreach cell [get_cells $pattern] {
+        set paths [find_timing_paths -from $cell -path_delay min -corner fast]
+        if {[llength $paths] == 0} {
+            continue
+        }
+        set slack [get_property [lindex $paths 0] slack]
+        set count [expr {int(ceil(($shift_hold_margin - $slack) / $divider_delay_step))}]
+        if {$count <= 0} {
+            continue
+        }
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        for {set index 0} {$index < $count} {incr index} {
+            set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+            insert_buffer -load_pins $loads -buffer_cell $divider_delay_cell \
+                -buffer_name shift_hold_delay -net_name shift_hold_delay_net
+        }
+        puts "shift hold: $count delay buffers after [get_full_name $cell] (slack [format %.1f $slack] ps)"
+    }
+}
+# The scan outputs carry nothing in functional mode, and the command lanes
+# meet their functional hold with room to spare, so repair there would take
+# out the shift hold delay in front of these ports. It is kept. The scan
+# outputs' long wires to the west edge lost 30 ps of hold from placement to
+# routing.
+foreach pattern $shift_hold_ports {
+    foreach port [get_ports $pattern] {
+        set paths [find_timing_paths -to $port -path_delay min -corner fast]
+        if {[llength $paths] == 0} {
+            continue
+        }
+        set slack [get_property [lindex $paths 0] slack]
+        set count [expr {int(ceil(($shift_port_hold_margin - $slack) / $divider_delay_step))}]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -net [get_nets -of_objects $port] -buffer_cell $divider_delay_cell \
+                -buffer_name shift_hold_delay -net_name shift_hold_delay_net
+        }
+        if {$count > 0} {
+            puts "shift hold: $count delay buffers before [get_full_name $port] (slack [format %.1f $slack] ps)"
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match shift_hold_delay* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+detailed_placement
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $shift_hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement

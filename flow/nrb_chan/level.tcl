@@ -28,6 +28,7 @@ set place_density 0.60
 
 # CLOCK TREE
 set divider_clock_pins {u_divider/count*/CLK}
+set early_clock_registers {}
 set divided_clock_pins {u_divider/u_div2_mux/u_mux/Y u_divider/u_div4_mux/u_mux/Y}
 set clock_root_cell BUFx12_ASAP7_75t_L
 set clock_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -39,6 +40,9 @@ set hold_buffer_percent 20
 set clock_cluster_diameter 40
 set cts_setup_margin 10
 set shift_hold_margin 10
+set shift_hold_sources {}
+set shift_hold_ports {}
+set shift_port_hold_margin 0
 set shift_delay_pins {}
 set divider_reader_delays 0    ;# hold repair mends the partition readers without a setup loss
 set divider_delay_cell BUFx2_ASAP7_75t_R

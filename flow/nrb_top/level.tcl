@@ -33,6 +33,7 @@ set place_density 0.60
 
 # CLOCK TREE
 set divider_clock_pins {u_clkgen/u_divider/count*/CLK}
+set early_clock_registers {u_clkgen/div_run*}   ;# into the divider count, 3 ps short on skew
 set divided_clock_pins {u_clkgen/u_divider/u_div2_mux/u_mux/Y}   ;# div4_clk has no registers here, and synthesis drops its mux
 set clock_root_cell BUFx12_ASAP7_75t_L
 set clock_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -47,6 +48,9 @@ set shift_hold_margin 20
 set shift_delay_cell BUFx4_ASAP7_75t_R
 set shift_delay_step 30               ;# ps a buffer gives at the slow corner
 set shift_delay_lead 40               ;# ps the pclk registers stay ahead of the rest
+set shift_hold_sources {u_apb/u_config_xfer/held*}
+set shift_hold_ports {scan_out* ch*_cmd_*}
+set shift_port_hold_margin 50
 set shift_delay_pins {u_clkgen/u_apb_mux/u_mux/B1}   ;# scan leg of the pclk root mux
 set divider_reader_delays 1
 set divider_delay_cell BUFx2_ASAP7_75t_R
