@@ -153,8 +153,8 @@ SIGNOFF_JOBS ?= 8
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) gds handoff
-	$(MAKE) check-floorplan $(foreach level,$(LEVELS),check-route-$(level))
 	status=0; \
+	$(MAKE) check-floorplan $(foreach level,$(LEVELS),check-route-$(level)) || status=1; \
 	for level in $(LEVELS); do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	done; \

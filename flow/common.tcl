@@ -187,19 +187,38 @@ proc snap_y {y} {
 }
 
 # The top port on the other end of a partition pin's net.
+# The port that a partition pin meets, straight or through one port buffer.
 proc partition_port {iterm} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
         return ""
     }
     set bterms [$net getBTerms]
-    if {[llength $bterms] != 1 || [llength [$net getITerms]] != 1} {
+    set iterms [$net getITerms]
+    if {[llength $bterms] == 1 && [llength $iterms] == 1} {
+        return [lindex $bterms 0]
+    }
+    if {[llength $bterms] != 0 || [llength $iterms] != 2} {
         return ""
     }
-    return [lindex $bterms 0]
+    foreach other $iterms {
+        set buffer [$other getInst]
+        if {$buffer eq [$iterm getInst] || ![string match BUF* [[$buffer getMaster] getName]]} {
+            continue
+        }
+        foreach pin [$buffer getITerms] {
+            set outer [$pin getNet]
+            if {$pin eq $other || [$pin getSigType] ne "SIGNAL" || $outer eq "NULL" || $outer eq $net} {
+                continue
+            }
+            if {[llength [$outer getBTerms]] == 1 && [llength [$outer getITerms]] == 1} {
+                return [lindex [$outer getBTerms] 0]
+            }
+        }
+    }
+    return ""
 }
 
-# Nets that run from a port straight to a pin of a hardened partition.
 # Clock arrival at a register's clock pin, late or early, in ps.
 proc clock_arrival {pin which} {
     set value [get_property $pin arrival_${which}_rise]
