@@ -55,6 +55,7 @@ set cts_hold_margin 15                 ;# hold inside the partition reads 4 to 6
 set test_control_rtl_cells {}
 set route_setup_margin 5
 set route_hold_margin 10
+set routed_setup_margin 2
 set fill_cells {}
 foreach vt {L R SL} {
     foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

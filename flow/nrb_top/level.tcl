@@ -65,6 +65,7 @@ set cts_hold_margin 15                 ;# hold inside the partition reads 4 to 6
 set test_control_rtl_cells {u_clkgen/u_apb_mux/u_sel_inv}   ;# an INVx2 on the scan_mode tree reached 355 ps
 set route_setup_margin 5
 set route_hold_margin 10
+set routed_setup_margin 12                ;# sign-off reads the staging memory inputs 6 ps worse than the flow
 set fill_cells {}
 foreach vt {L R SL} {
     foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
