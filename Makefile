@@ -48,14 +48,14 @@ $$($(1)_dir)/stamps/floorplan: $$($(1)_dir)/synth.v $$($(1)_sdc) $$($(1)_views) 
 $$($(1)_dir)/2_floorplan.odb: $$($(1)_dir)/stamps/floorplan
 	LEVEL=$(1) SDC_FILE=$$($(1)_sdc) $$(PNR) flow/floorplan.tcl > $$($(1)_dir)/logs/2_floorplan.log 2>&1
 
-$$($(1)_dir)/stamps/place: $$($(1)_dir)/2_floorplan.odb $$(FLOW_COMMON) flow/$(1)/level.tcl \
+$$($(1)_dir)/stamps/place: $$($(1)_dir)/2_floorplan.odb $$($(1)_sdc) $$(FLOW_COMMON) flow/$(1)/level.tcl \
 	    flow/place.tcl flow/scan.tcl $$(PNR_FILES) FORCE
 	$$(call write_stamp,)
 
 $$($(1)_dir)/3_place.odb: $$($(1)_dir)/stamps/place
 	LEVEL=$(1) SDC_FILE=$$($(1)_sdc) $$(PNR) flow/place.tcl > $$($(1)_dir)/logs/3_place.log 2>&1
 
-$$($(1)_dir)/stamps/cts: $$($(1)_dir)/3_place.odb $$($(1)_shift_sdc) $$(FLOW_COMMON) flow/$(1)/level.tcl \
+$$($(1)_dir)/stamps/cts: $$($(1)_dir)/3_place.odb $$($(1)_sdc) $$($(1)_shift_sdc) $$(FLOW_COMMON) flow/$(1)/level.tcl \
 	    flow/cts.tcl flow/shift_hold.tcl $$(PNR_FILES) FORCE
 	$$(call write_stamp,)
 
@@ -63,7 +63,7 @@ $$($(1)_dir)/4_cts.odb: $$($(1)_dir)/stamps/cts
 	LEVEL=$(1) SDC_FILE=$$($(1)_sdc) $$(PNR) flow/cts.tcl > $$($(1)_dir)/logs/4_cts.log 2>&1
 	LEVEL=$(1) SDC_FILE=$$($(1)_shift_sdc) $$(PNR) flow/shift_hold.tcl > $$($(1)_dir)/logs/4_cts_shift.log 2>&1
 
-$$($(1)_dir)/stamps/route: $$($(1)_dir)/4_cts.odb $$(FLOW_COMMON) flow/$(1)/level.tcl flow/route.tcl $$(PNR_FILES) FORCE
+$$($(1)_dir)/stamps/route: $$($(1)_dir)/4_cts.odb $$($(1)_sdc) $$(FLOW_COMMON) flow/$(1)/level.tcl flow/route.tcl $$(PNR_FILES) FORCE
 	$$(call write_stamp,)
 
 $$($(1)_dir)/final.odb: $$($(1)_dir)/stamps/route
