@@ -62,11 +62,49 @@ set_output_delay {*}$div2 -max $up_budget $up_out
 set_output_delay {*}$div2 -min 0 $up_out
 
 # div4_clk: command lanes
+# The lanes leave the partitions' div4 registers. Where the partitions are
+# read as views, the top has no register on div4_clk, and a delay on it counts
+# from the clock's source, the output of the top divider, which comes before
+# the mean arrival of the core registers that the divided clocks share. The
+# minimum is then moved back by that lead, the largest over the loaded
+# corners and 2 ps more, so that hold at these pins counts from the mean
+# arrival as at every other port. Before the tree both times are 0, and flat,
+# with the partitions' registers in, the delay has its reference pin: the
+# lead is 0 in both.
+proc div4_source_lead {div4} {
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built || "-reference_pin" in $div4} {
+        return 0
+    }
+    set source [get_pins u_clkgen/u_divider/u_div4_inv/Y]
+    set scenes [sta::scenes]
+    set lead 0
+    foreach scene $scenes {
+        if {[llength $scenes] == 1} {
+            set corner {}
+            set options {}
+        } else {
+            set corner [$scene name]
+            set options [list -scene $corner]
+        }
+        with_output_to_variable text [list report_arrival {*}$options -digits 6 $source]
+        if {![regexp {\(div4_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            error "div4_source_lead: no rising arrival of div4_clk at [get_full_name $source]"
+        }
+        if {$corner eq {}} {
+            set mean [mean_clock_arrival core_clk]
+        } else {
+            set mean [mean_clock_arrival core_clk $corner]
+        }
+        set lead [expr {max($lead, $mean - ($early + $late) / 2 + 2)}]
+    }
+    return $lead
+}
 set div4 [at_mean_arrival div4_clk]
 set cmd_budget [expr {0.45 * 4 * $core_period}]
+set cmd_min [expr {-[div4_source_lead $div4]}]
 set cmd_out [get_ports ch*_cmd_*]
 set_output_delay {*}$div4 -max $cmd_budget $cmd_out
-set_output_delay {*}$div4 -min 0 $cmd_out
+set_output_delay {*}$div4 -min $cmd_min $cmd_out
 
 # pclk: APB
 set apb [at_mean_arrival pclk]

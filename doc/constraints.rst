@@ -67,6 +67,17 @@ the port registers (``at_mean_arrival``), since the neighbours' trees are
 matched to ours. The minimum delay is 0, so every clocked port keeps its
 hold check.
 
+The command lanes at the top are the exception. They leave the partitions'
+div4 registers, and where the partitions are read as timing views the top
+has no register on ``div4_clk``. Their delay then counts from the clock's
+source, the top divider's output, which comes about 315 ps before the mean
+arrival of the core registers at SS. The SDC measures that lead at every
+loaded corner once the tree is built, and moves the minimum delay of
+``ch*_cmd_*`` back by the largest lead and 2 ps more, so that hold at these
+pins counts from the mean arrival like every other port. Before the tree,
+and in flat timing where the partitions' registers are present, the lead is
+0.
+
 Top level, func mode:
 
 ==================  ========  =====  ==========

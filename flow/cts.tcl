@@ -67,19 +67,21 @@ foreach pin [get_pins $divider_clock_pins] {
 
 # EARLY REGISTERS
 # A register that feeds the divider count, which sits on the earliest net of
-# the tree, can miss setup on skew alone. Such a register moves one level up
-# the tree, onto the net that drives its leaf buffer.
+# the tree, can miss setup on skew alone. Such a register moves up the tree by
+# early_clock_levels buffers, each time onto the net that drives its buffer.
 foreach pattern $early_clock_registers {
     foreach pin [get_pins $pattern/CLK] {
         set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
-        set driver [[$iterm getNet] getFirstOutput]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            continue
+        for {set level 0} {$level < $early_clock_levels} {incr level} {
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set upper [[[$driver getInst] findITerm A] getNet]
+            $iterm disconnect
+            $iterm connect $upper
+            puts "cts: [get_full_name $pin] moved above [[$driver getInst] getName]"
         }
-        set upper [[[$driver getInst] findITerm A] getNet]
-        $iterm disconnect
-        $iterm connect $upper
-        puts "cts: [get_full_name $pin] moved above [[$driver getInst] getName]"
     }
 }
 

@@ -29,6 +29,7 @@ set place_density 0.60
 # CLOCK TREE
 set divider_clock_pins {u_divider/count*/CLK}
 set early_clock_registers {}
+set early_clock_levels 1
 set divided_clock_pins {u_divider/u_div2_mux/u_mux/Y u_divider/u_div4_mux/u_mux/Y}
 set clock_root_cell BUFx12_ASAP7_75t_L
 set clock_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

@@ -33,7 +33,8 @@ set place_density 0.60
 
 # CLOCK TREE
 set divider_clock_pins {u_clkgen/u_divider/count*/CLK}
-set early_clock_registers {u_clkgen/div_run*}   ;# into the divider count, 3 ps short on skew
+set early_clock_registers {u_clkgen/div_run*}   ;# into the divider count, short on skew
+set early_clock_levels 2
 set divided_clock_pins {u_clkgen/u_divider/u_div2_mux/u_mux/Y}   ;# div4_clk has no registers here, and synthesis drops its mux
 set clock_root_cell BUFx12_ASAP7_75t_L
 set clock_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
