@@ -58,6 +58,9 @@ for cell in merged.each_cell():
         print("gds: ERROR %s is not placed under %s" % (cell.name, level))
         errors += 1
 
-merged.write(build + "/final.gds")
+# No timestamps, so that the same layout always gives the same file.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(build + "/final.gds", save_options)
 print("gds: wrote %s/final.gds with %d errors" % (build, errors))
 sys.exit(1 if errors else 0)
