@@ -70,8 +70,8 @@ hold check.
 The command lanes at the top are the exception. They leave the partitions'
 div4 registers, and where the partitions are read as timing views the top
 has no register on ``div4_clk``. Their delay then counts from the clock's
-source, the top divider's output, which comes about 315 ps before the mean
-arrival of the core registers at SS. The SDC measures that lead at every
+source, the top divider's output, which comes about 360 ps before the mean
+arrival of the core registers at SS (run ``top_cmd_lead``). The SDC measures that lead at every
 loaded corner once the tree is built, and moves the minimum delay of
 ``ch*_cmd_*`` back by the largest lead and 2 ps more, so that hold at these
 pins counts from the mean arrival like every other port. Before the tree,

@@ -107,7 +107,8 @@ register ``div_run``, which feeds their next state, misses setup on skew
 alone from an ordinary leaf, so it is moved two levels up the tree, each
 time onto the net that drives its buffer. One level was 2 ps short at
 sign-off after the routed repair had read 12 ps of slack on it, because the
-sign-off extraction reads the long launch branch about 27 ps slower.
+sign-off extraction read the long launch branch about 27 ps slower (run
+``top_cmd_lead``).
 
 Every level runs its own divider from ``core_clk``. ``div_run`` and the
 core-family reset reach all five dividers through two registers, one in

@@ -25,3 +25,5 @@ top_route_final_views,nrb_top,route,23835,-28.7,-3631.9,12.9,0,0,3336.2,63.58,1.
 top_route_clean_checkout,nrb_top,route,21966,1.3,0.0,0.6,0,0,3107.3,63.45,1.15,13_top_clock_tree_and_route.rst
 chan_route_signoff_3,nrb_chan,route,75909,24.1,,10.3,0,0,10617.0,56.86,19.89,12_partition_signoff.rst
 flat_final,nrb_top,route,,-39.7,,-356.9,,,,,,09_clock_and_flat_timing.rst
+top_cmd_lead,nrb_top,route,22955,-2.3,,44.1,,,3131.9,62.39,1.15,16_top_command_budget.rst
+top_div_run_2,nrb_top,route,22768,22.9,,44.2,5,0,3124.7,62.38,1.03,16_top_command_budget.rst
