@@ -31,7 +31,7 @@
   "clocks": [
     {"port": "core_clk", "period_ns": 0.70922, "target_ns": 0.70922},
     {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [
@@ -57,7 +57,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=worstorder"
+      "+test=worstorder",
+      "+test=scanclock"
     ]
   },
   "spec": "doc/specification.rst",

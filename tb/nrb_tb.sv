@@ -61,6 +61,7 @@ module nrb_tb;
     end
 
     // DUT PORTS
+    logic         scan_en = 1'b0;
     logic [35:0]  scan_in = '0;
     wire  [35:0]  scan_out;
     wire  [31:0]  rx_data [CHANNELS];
@@ -94,8 +95,8 @@ module nrb_tb;
         .scan_clk      (scan_clk),
         .rst_n         (rst_n),
         .presetn       (presetn),
-        .scan_mode     (1'b0),
-        .scan_en       (1'b0),
+        .scan_mode     (scan_mode),
+        .scan_en       (scan_en),
         .scan_in       (scan_in),
         .scan_out      (scan_out),
         .ch0_rx_data   (rx_data[0]),
@@ -236,14 +237,15 @@ module nrb_tb;
     int  apb_edges_after_release = 0;
     bit  apb_started = 0;
 
+    // pclk is not the APB clock in scan_mode.
     always @(posedge pclk) begin
-        if (!presetn) begin
+        if (!presetn && !scan_mode) begin
             if (apb_started && apb_edges_in_reset > 0 && apb_pready !== 1'b0) begin
                 error("apb_pready high while presetn is low");
             end
             apb_edges_in_reset++;
             apb_edges_after_release = 0;
-        end else begin
+        end else if (!scan_mode) begin
             apb_edges_after_release++;
             apb_edges_in_reset = 0;
             if (apb_edges_after_release <= 3 && apb_pready !== 1'b0) begin
@@ -1230,6 +1232,283 @@ module nrb_tb;
         check_counters();
     endtask
 
+    // SCAN CLOCK
+    // In scan_mode both root muxes take scan_clk, the dividers pass their clock straight through and the reset
+    // synchronizers are held released, so every count steps once per scan_clk edge and at no other time.
+    localparam real SCAN_PERIOD_NS    = 10.0;
+    localparam int  SCAN_HOLD         = 600;                // core cycles, longer than a configuration copy on pclk
+    localparam int  SCAN_TRAFFIC      = 160;                // scan_clk edges for three commands on each channel
+    localparam int  SCAN_OLD_EDGES    = 8;                  // the sequence stops the dividers from its eighth step
+    localparam int  SCAN_RESTART_EDGE = RESTART_EDGE - 2;   // edge that begins count 0 after an entry in reset
+
+    logic [1:0] scan_phase;                                 // expected count on every phase output
+    logic       scan_up_phase;
+    bit         scan_phase_known;
+    int         scan_edges = 0;
+    logic [9:0] scan_lane [CHANNELS];
+    int         scan_byte_count [CHANNELS];
+    logic [7:0] scan_bytes [CHANNELS][4];
+    int         scan_commands [CHANNELS];
+    int         scan_first_sof [CHANNELS];                  // scan_clk edge of the first cmd_sof
+    int         pclk_edges = 0;
+
+    always @(posedge pclk) begin
+        pclk_edges++;
+    end
+
+    function automatic logic [9:0] command_lane(int channel);
+        return {cmd_valid[channel], cmd_sof[channel], cmd_data[channel]};
+    endfunction
+
+    function automatic void check_scan_phase(string when);
+        if (!scan_phase_known) begin
+            return;
+        end
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            if (chan_phase[channel] !== scan_phase) begin
+                error($sformatf("ch%0d_phase is %0d %s, expected %0d", channel, chan_phase[channel], when, scan_phase));
+            end
+        end
+        if (up_phase !== scan_up_phase) begin
+            error($sformatf("up_phase is %b %s, expected %b", up_phase, when, scan_up_phase));
+        end
+    endfunction
+
+    // The sequencer steps on the edge that leaves count 0 and the command registers follow one scan_clk edge
+    // later, so a lane may change only on the edge where the count becomes 2. Bytes are taken at count 3.
+    function automatic void take_scan_lane(int channel);
+        logic [9:0] lane = command_lane(channel);
+        int         ordinal = scan_commands[channel];
+        logic [7:0] wanted [4];
+
+        if (!scan_phase_known) begin
+            scan_lane[channel] = lane;
+            return;
+        end
+        if (lane !== scan_lane[channel] && scan_phase != 2'd2) begin
+            error($sformatf("channel %0d: command lane changed at scan_clk edge %0d, where the count became %0d",
+                            channel, scan_edges, scan_phase));
+        end
+        if (lane[9:8] === 2'b11 && scan_first_sof[channel] < 0) begin
+            scan_first_sof[channel] = scan_edges;
+        end
+        scan_lane[channel] = lane;
+        if (scan_phase != 2'd3) begin
+            return;
+        end
+
+        if (lane[9] !== 1'b1) begin
+            if (lane[9] !== 1'b0 || scan_byte_count[channel] != 0) begin
+                error($sformatf("channel %0d: cmd_valid %b after %0d bytes under scan_clk", channel, lane[9],
+                                scan_byte_count[channel]));
+            end
+            scan_byte_count[channel] = 0;
+            return;
+        end
+        if (lane[8] !== (scan_byte_count[channel] == 0)) begin
+            error($sformatf("channel %0d: cmd_sof %b on byte %0d under scan_clk", channel, lane[8],
+                            scan_byte_count[channel]));
+            scan_byte_count[channel] = lane[8] ? 0 : scan_byte_count[channel];
+        end
+        scan_bytes[channel][scan_byte_count[channel]] = lane[7:0];
+        scan_byte_count[channel]++;
+        if (scan_byte_count[channel] < 4) begin
+            return;
+        end
+
+        // Every die is enabled, so the dies follow 0, 1, 2 from the reset value of the last die.
+        wanted = '{8'h30, 8'(ordinal % 4), 8'(ordinal), 8'h00};
+        for (int index = 0; index < 4; index++) begin
+            if (scan_bytes[channel][index] !== wanted[index]) begin
+                error($sformatf("channel %0d command %0d under scan_clk: byte %0d is 0x%02h, expected 0x%02h",
+                                channel, ordinal, index, scan_bytes[channel][index], wanted[index]));
+            end
+        end
+        scan_commands[channel]++;
+        scan_byte_count[channel] = 0;
+    endfunction
+
+    // Edge k stands for core edge k + 2 of an ordinary release, because scan_mode releases the synchronizers
+    // at once. The old phase holds until the dividers stop, and the phase pins, which are registered ahead of
+    // the count, show the restarted count from RESTART_EDGE on. Inputs change only at the falling edge, half a
+    // period clear of the next rising one.
+    task automatic scan_pulse();
+        #(SCAN_PERIOD_NS / 2.0);
+        scan_clk = 1'b1;
+        scan_edges++;
+        scan_phase++;
+        scan_up_phase = ~scan_up_phase;
+        if (scan_edges == RESTART_EDGE) begin
+            scan_phase = 2'(RESTART_EDGE - SCAN_RESTART_EDGE);
+            scan_up_phase = ~scan_phase[0];
+        end
+        scan_phase_known = scan_edges <= SCAN_OLD_EDGES || scan_edges >= RESTART_EDGE;
+        #(SCAN_PERIOD_NS / 2.0);
+        check_scan_phase($sformatf("after scan_clk edge %0d", scan_edges));
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            take_scan_lane(channel);
+        end
+        if (up_valid !== 1'b0) begin
+            error($sformatf("up_valid is %b after scan_clk edge %0d with nothing received", up_valid, scan_edges));
+        end
+        scan_clk = 1'b0;
+    endtask
+
+    // core_clk and pclk keep running while scan_clk stands still, and nothing may move.
+    task automatic scan_hold(input int cycles);
+        logic [31:0] prdata = apb_prdata;
+        logic        pready = apb_pready;
+        int          pclk_first = pclk_edges;
+        repeat (cycles) begin
+            @(posedge core_clk);
+            #(0.25 * core_period_ns);
+            check_scan_phase($sformatf("with scan_clk held after edge %0d", scan_edges));
+            for (int channel = 0; channel < CHANNELS; channel++) begin
+                if (command_lane(channel) !== scan_lane[channel]) begin
+                    error($sformatf("channel %0d: command lane moved with scan_clk held", channel));
+                    scan_lane[channel] = command_lane(channel);
+                end
+            end
+            if (apb_prdata !== prdata || apb_pready !== pready) begin
+                error($sformatf("APB response moved to 0x%08h, ready %b with scan_clk held", apb_prdata, apb_pready));
+                prdata = apb_prdata;
+                pready = apb_pready;
+            end
+        end
+        if (pclk_edges - pclk_first < int'(cycles * core_period_ns / pclk_period_ns) - 1) begin
+            error($sformatf("only %0d pclk edges in a hold of %0d core cycles", pclk_edges - pclk_first, cycles));
+        end
+    endtask
+
+    // pclk runs against the bus.
+    task automatic scan_apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                                   output logic [31:0] rdata);
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = write;
+        apb_paddr = address;
+        apb_pwdata = wdata;
+        scan_pulse();
+        apb_penable = 1'b1;
+        scan_pulse();
+        if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0) begin
+            error($sformatf("APB access to 0x%03h under scan_clk: apb_pready %b, apb_pslverr %b", address,
+                            apb_pready, apb_pslverr));
+        end
+        rdata = apb_prdata;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        scan_pulse();
+    endtask
+
+    task automatic test_scanclock();
+        logic [31:0] value;
+        int          round;
+        int          first_sof;
+
+        // ENTRY IN RESET
+        // Both resets stay low from here on. The synchronizers are cleared before scan_mode rises and must
+        // count as released from the first scan_clk edge. Four pclk edges in presetn also empty the
+        // configuration handshake, so its first round starts on the first scan_clk edge too.
+        @(posedge pclk);
+        #1.3;
+        rst_n = 1'b0;
+        presetn = 1'b0;
+        wait_pclk(4);
+
+        // scan_mode rises while core_clk and scan_clk are both low, so the roots give no edge.
+        @(negedge core_clk);
+        scan_en = 1'b0;
+        scan_mode = 1'b1;
+        scan_phase = chan_phase[0];
+        scan_up_phase = ~chan_phase[0][0];
+        scan_phase_known = 1;
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            scan_lane[channel] = command_lane(channel);
+            scan_byte_count[channel] = 0;
+            scan_commands[channel] = 0;
+            scan_first_sof[channel] = -1;
+        end
+        check_scan_phase("on entry to scan_mode");
+        if (apb_prdata !== 32'd0 || apb_pready !== 1'b0) begin
+            error($sformatf("APB response 0x%08h, ready %b in reset on entry to scan_mode", apb_prdata, apb_pready));
+        end
+
+        // APB ON SCAN_CLK
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+        apb_paddr = ADDR_ID;
+        scan_hold(SCAN_HOLD);
+        scan_pulse();
+        if (apb_prdata !== ID_VALUE || apb_pready !== 1'b1) begin
+            error($sformatf("ID reads 0x%08h, ready %b after the first scan_clk edge, expected 0x%08h", apb_prdata,
+                            apb_pready, ID_VALUE));
+        end
+        apb_penable = 1'b1;
+        scan_pulse();
+        if (apb_prdata !== ID_VALUE || apb_pready !== 1'b1 || apb_pslverr !== 1'b0) begin
+            error($sformatf("ID reads 0x%08h, ready %b, apb_pslverr %b under scan_clk, expected 0x%08h", apb_prdata,
+                            apb_pready, apb_pslverr, ID_VALUE));
+        end
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        scan_pulse();
+        if (apb_prdata !== 32'd0) begin
+            error($sformatf("APB read data 0x%08h after the access under scan_clk", apb_prdata));
+        end
+
+        // COUNTS
+        // The release sequence runs out before the configuration is written.
+        while (scan_edges < RESET_SEQUENCE + 16) begin
+            scan_pulse();
+        end
+        scan_hold(SCAN_HOLD / 4);
+        repeat (5) begin
+            scan_pulse();
+        end
+        scan_hold(SCAN_HOLD / 4);
+
+        // COMMANDS
+        // The copy to div2 and the command lanes on div4 run on scan_clk alone. With no codeword coming back,
+        // each channel fills its three buffers and waits.
+        //
+        // The handshake toggles its request every six edges from edge 1: two synchronizer stages and the
+        // acknowledge register on div2, two stages back. The first toggle after the write carries CTRL, whose
+        // copy loads three edges later on div2 and reaches the partition's port register on the next one. The
+        // sequencer launches on the following edge that leaves count 0, and the lane shows it one edge later.
+        // The write is placed so that the copy arrives with one edge to spare. A div2 at half the rate of
+        // scan_clk delays the copy by two edges or more, and so the launch by a whole count.
+        round = scan_edges + 3;
+        while ((round - 1) % 6 != 0 || 2'(round + 7 - SCAN_RESTART_EDGE) != 2'd2) begin
+            scan_pulse();
+            round = scan_edges + 3;
+        end
+        scan_apb_access(1'b1, ADDR_CTRL, 32'h0000_000F, value);
+        first_sof = round + 7;
+        scan_apb_access(1'b0, ADDR_CTRL, 32'd0, value);
+        if (value !== 32'h0000_000F) begin
+            error($sformatf("CTRL reads 0x%08h under scan_clk, expected 0x0000000F", value));
+        end
+        scan_hold(SCAN_HOLD);
+        repeat (SCAN_TRAFFIC) begin
+            scan_pulse();
+        end
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            if (scan_commands[channel] != 3) begin
+                error($sformatf("channel %0d sent %0d commands in %0d scan_clk edges, expected 3", channel,
+                                scan_commands[channel], SCAN_TRAFFIC));
+            end
+            if (scan_first_sof[channel] != first_sof) begin
+                error($sformatf("channel %0d: first cmd_sof at scan_clk edge %0d, expected %0d", channel,
+                                scan_first_sof[channel], first_sof));
+            end
+        end
+        scan_hold(SCAN_HOLD / 4);
+        $display("scan_mode: %0d scan_clk edges, ch0_phase %0d, %0d commands on each channel", scan_edges,
+                 chan_phase[0], scan_commands[0]);
+    endtask
+
     // FIRST RESET
     task automatic power_up();
         for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -1289,6 +1568,7 @@ module nrb_tb;
             "reset_apb":    test_reset_apb();
             "reset_both":   test_reset_both();
             "worstorder":   test_worstorder();
+            "scanclock":    test_scanclock();
             default:        error($sformatf("unknown test %s", test_name));
         endcase
 

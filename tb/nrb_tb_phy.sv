@@ -384,7 +384,7 @@ module nrb_tb_phy #(
 
         if (in_core_reset()) begin
             reset_state();
-        end else if (started && phase == 2'd3) begin
+        end else if (started && !scan_mode && phase == 2'd3) begin
             take_command_byte(cmd_valid, cmd_sof, cmd_data);
         end
 

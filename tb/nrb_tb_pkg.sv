@@ -78,6 +78,7 @@ package nrb_tb_pkg;
     longint reset_rise = NEVER;     // first core edge that saw rst_n high again
     real    core_period_ns = 0.70922;
     real    pclk_period_ns = 10.0;
+    logic   scan_mode = 1'b0;       // the block's pin; the functional checks stand still while it is high
 
     // PHY SETTINGS
     int     latency_min [CHANNELS];
@@ -140,12 +141,12 @@ package nrb_tb_pkg;
 
     // CHECK WINDOWS
     function automatic bit phase_checked();
-        return started && !(cycle >= reset_fall && cycle <= reset_rise + REALIGN_DELAY);
+        return started && !scan_mode && !(cycle >= reset_fall && cycle <= reset_rise + REALIGN_DELAY);
     endfunction
 
     // Outputs may change only on divided edges, except while the dividers restart.
     function automatic bit edges_checked();
-        return started && !(cycle > reset_rise && cycle <= reset_rise + REALIGN_DELAY);
+        return started && !scan_mode && !(cycle > reset_rise && cycle <= reset_rise + REALIGN_DELAY);
     endfunction
 
     function automatic bit in_core_reset();
