@@ -34,5 +34,5 @@ mutant                      2,172 cycles
 ``nrb_top`` mutants         not drawn             23 of 30 (fails, 85 %)
 ==========================  ====================  ======================
 
-The survivors of both levels are listed in ``signoff/pending`` and go to
+The survivors of both levels were listed and went to
 the bench as new runs.

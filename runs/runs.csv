@@ -27,3 +27,6 @@ chan_route_signoff_3,nrb_chan,route,75909,24.1,,10.3,0,0,10617.0,56.86,19.89,12_
 flat_final,nrb_top,route,,-39.7,,-356.9,,,,,,09_clock_and_flat_timing.rst
 top_cmd_lead,nrb_top,route,22955,-2.3,,44.1,,,3131.9,62.39,1.15,16_top_command_budget.rst
 top_div_run_2,nrb_top,route,22768,22.9,,44.2,5,0,3124.7,62.38,1.03,16_top_command_budget.rst
+make_signoff_e2ad62e,nrb_chan,route,75909,24.1,,35.5,,0,10617.2,56.86,19.89,15_make_signoff.rst
+make_signoff_e2ad62e,nrb_top,route,22768,22.9,,44.2,5,0,3124.7,62.38,1.03,15_make_signoff.rst
+flat_make_signoff_e2ad62e,nrb_top,route,,-33.6,,35.5,,,,,,15_make_signoff.rst
