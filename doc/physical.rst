@@ -148,7 +148,9 @@ Power
 * The static IR-drop budget of 2.5 % per rail is split 0.5 % inside a
   partition and 2.0 % from the bumps to the partition pins, because the
   path through the thin M9 dominates. Macros count 3, 4 and 5 mW
-  (fakeram_256x64, fakeregfile_128x64, fakeram_256x128).
+  (fakeram_256x64, fakeregfile_128x64, fakeram_256x128). In the run of
+  ``make signoff`` at e2ad62e the partition dropped 0.31 % and the top
+  1.58 % on VDD and 1.45 % on VSS, at 84.4 mW a partition and 378 mW in all.
 
 Scan
 ----
