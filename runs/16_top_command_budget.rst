@@ -57,17 +57,17 @@ extraction read that launch branch 27 ps later than the flow. ``div_run``
 now moves two levels up the tree (``early_clock_levels``), which the next
 build shows:
 
-==========================  ===============  ===============
-Item                        ``top_cmd_lead`` ``top_div_run_2``
-==========================  ===============  ===============
-setup, worst, func SS       -2.3 ps          +22.9 ps
-hold, func SS               +44.1 ps         +44.2 ps
-hold, worst (shift FF)      +6.2 ps          +7.1 ps
-``sdc`` output_delay/func   passes           passes
-``clocks``, ``electrical``  not run          pass
-flow's own setup at route   13.7 ps          12.1 ps
-top cells                   22,955           22,768
-==========================  ===============  ===============
+==========================  =================  =================
+Item                        ``top_cmd_lead``   ``top_div_run_2``
+==========================  =================  =================
+setup, worst, func SS       -2.3 ps            +22.9 ps
+hold, func SS               +44.1 ps           +44.2 ps
+hold, worst (shift FF)      +6.2 ps            +7.1 ps
+``sdc`` output_delay/func   passes             passes
+``clocks``, ``electrical``  not run            pass
+flow's own setup at route   13.7 ps            12.1 ps
+top cells                   22,955             22,768
+==========================  =================  =================
 
 GDS files
 ---------
