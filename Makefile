@@ -70,11 +70,19 @@ $$($(1)_dir)/5_2_route.odb: $$($(1)_dir)/stamps/route
 	LEVEL=$(1) SDC_FILE=$$($(1)_sdc) $$(PNR) flow/route.tcl > $$($(1)_dir)/logs/5_route.log 2>&1
 
 $$($(1)_dir)/stamps/eco: $$($(1)_dir)/5_2_route.odb $$($(1)_eco_inputs) $$($(1)_sdc) $$(FLOW_COMMON) \
-	    flow/$(1)/level.tcl flow/eco.tcl flow/clock_plan.tcl $$(PNR_FILES) FORCE
+	    $$($(1)_shift_sdc) flow/$(1)/level.tcl flow/eco.tcl flow/shift_eco.tcl flow/final.tcl flow/clock_plan.tcl \
+	    flow/flat_ports.tcl scripts/flat_design.tcl \
+	    $$(PNR_FILES) FORCE
 	$$(call write_stamp,)
 
 $$($(1)_dir)/final.odb: $$($(1)_dir)/stamps/eco
 	LEVEL=$(1) SDC_FILE=$$($(1)_sdc) $$(PNR) flow/eco.tcl > $$($(1)_dir)/logs/6_eco.log 2>&1
+	$$(if $$(filter nrb_top,$(1)),for corner in slow fast; do \
+	    TOP_STAGE=6_1_eco CORNER=$$$$corner OUT=$$($(1)_dir)/reports/6_1_eco_flat_ports_$$$$corner.txt \
+	        $$(PNR) flow/flat_ports.tcl > $$($(1)_dir)/logs/6_1_flat_ports_$$$$corner.log 2>&1 || exit 1; \
+	done)
+	LEVEL=$(1) SDC_FILE=$$($(1)_shift_sdc) $$(PNR) flow/shift_eco.tcl > $$($(1)_dir)/logs/6_shift_eco.log 2>&1
+	LEVEL=$(1) SDC_FILE=$$($(1)_sdc) $$(PNR) flow/final.tcl > $$($(1)_dir)/logs/6_final.log 2>&1
 
 $$($(1)_dir)/final.gds: $$($(1)_dir)/final.odb flow/gds.py $$($(1)_gds)
 	LEVEL=$(1) EXTRA_LEFS="$$($(1)_lefs)" EXTRA_GDS="$$($(1)_gds)" $$(PYTHON_EXE) flow/gds.py \
@@ -246,7 +254,7 @@ equiv:
 	$(EQUIV) nrb_chan
 	$(EQUIV) nrb_top
 
-.PHONY: layout-metrics flat-estimates flat-timing clock-report
+.PHONY: layout-metrics flat-estimates flat-timing clock-report clock-report-bad-input
 layout-metrics:
 	LEVEL=nrb_chan $(PNR) scripts/layout_metrics.tcl
 	LEVEL=nrb_top $(PNR) scripts/layout_metrics.tcl
@@ -267,6 +275,12 @@ flat-timing: flat-estimates
 
 clock-report: flat-estimates
 	$(PNR) scripts/clock_report.tcl
+
+# The clock report run once on a copy of the routed top with one register's
+# clock pin tied low: it must fail and name that register.
+clock-report-bad-input: build/nrb_top/final.odb
+	@mkdir -p build/flat
+	PNR="$(PNR)" python3 tests/clock_report_bad_input.py
 
 FORCE:
 

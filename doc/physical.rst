@@ -14,7 +14,7 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is 152.28 um square (core 150.12 um, 556 rows, 1.08 um
+The partition is 151.2 um square (core 149.04 um, 552 rows, 1.08 um
 margin). The outline is sized for 62 % utilization of the routed
 partition: cells with scan flip-flops, clock and repair buffers, taps and
 macros over the core, as the layout metrics script counts them.
@@ -36,12 +36,28 @@ Die area (the goal is at most 23,200)        23,189
 ===========================================  ============
 
 The layout metrics script holds the routed partition at 62 % within one
-point either side. The outline moved the cell area more than expected:
-with shorter wires repair needed fewer buffers, and the routed partition
-of commit 9f19a96 holds 13,658 um2, 60.61 % of the core, which misses the
-band by 0.4 point. The next outline on the grid, 151.2 um square (core
-149.04 um, 552 rows, die 22,861 um2), would give about 61.5 %. It was not
-run, so the figure stays open.
+point either side. The first outline from this derivation, 152.28 um
+square, moved the cell area more than expected: with shorter wires repair
+needed fewer buffers, and the routed partition of commit 9f19a96 held
+13,658 um2, 60.61 % of the core, 0.4 point under the band. Two outlines on
+the grid were then run to routing with the same flow:
+
+=================  ===========  ====================  ===========
+Outline (um)       Core (um)    Routed utilization    Die (um2)
+=================  ===========  ====================  ===========
+152.28             150.12       60.99 %               23,189
+151.2              149.04       62.17 %               22,861
+150.12             147.96       63.21 %               22,536
+=================  ===========  ====================  ===========
+
+The partition is built at 151.2 um. At that outline the tree stage's
+threshold swaps took SLVT to 32.28 % of the cells, over the 32 % limit, so
+the clock trim stage now moves cells with more than 30 ps of setup slack
+back to LVT, most slack first and in batches that may not cost worst slack,
+until SLVT is at 30 % (1,708 cells in that run, worst setup unchanged at
+14.2 ps). LVT and SLVT cells share footprint and pins, so no wire moves.
+The figures in this table are the flow's own reports; the signed-off
+figures are in the README and ``runs/``.
 
 The data flow sets the macro places:
 
@@ -61,7 +77,7 @@ Signals route on M2 to M6. The supply pins are on M6.
 Top
 ~~~
 
-The die is 665.28 um by 250.56 um (166,692 um2, against the goal of at
+The die is 660.96 um by 249.48 um (164,896 um2, against the goal of at
 most 168,000 um2). The four partitions sit in a row along
 the south edge, ``u_chan0`` at the west, with 10.8 um channels between
 them and west of each one (at most 12 um is allowed). Each partition's PHY

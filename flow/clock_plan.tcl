@@ -273,3 +273,43 @@ proc pad_chain {name loads measured target location} {
     estimate_parasitics -placement
     puts [format "clock plan: %s ends on %s, mean %.1f ps, target %.1f" $name $best [plan_mean $measured] $target]
 }
+
+# SHIFT-MODE LEGS
+# The register clock pins that a net reaches through buffers, inverters and
+# clock gates.
+proc tree_clock_pins {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|ICG)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend found [get_pins [plain_name $inst]/CLK]
+            }
+        }
+    }
+    return $found
+}
+
+proc mean_arrival {pins} {
+    set values {}
+    foreach pin $pins {
+        set arrival [clock_arrival $pin max]
+        if {$arrival ne ""} {
+            lappend values $arrival
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}

@@ -76,6 +76,18 @@ proc save_stage {stage} {
     write_verilog $build_dir/$stage.v
 }
 
+# Extracted parasitics, written and read back for both corners. Timing in
+# the session that extracted them, before they are read back, put the top's
+# clock pins some 290 ps early (443 ps against 730 ps on up_phase's register).
+proc extract_both {} {
+    global platform_dir build_dir
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/eco.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build_dir/eco.spef
+    }
+}
+
 # Worst setup slack of each clock, in ps, as a dict.
 proc clock_slacks {} {
     set slacks [dict create]

@@ -11,14 +11,6 @@ file delete -force $report_dir/eco_route_drc.rpt
 # measures the routed and extracted layout and moves what is off target:
 # buffers are added near the loads, and the last buffer of a chain is
 # resized, after which the layout is routed again.
-proc extract_both {} {
-    global platform_dir build_dir
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build_dir/eco.spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $build_dir/eco.spef
-    }
-}
 
 proc chain_end {name} {
     set last ""
@@ -236,17 +228,94 @@ if {$resized > 0} {
     extract_both
 }
 
-# REPORTS
-check_placement
-save_stage final
-write_spef $build_dir/final.spef
-file delete $build_dir/eco.spef
-report_figures $report_dir/final.txt
-report_clock_figures $report_dir/final_clocks.txt
-clock_plan_figures $report_dir/final_clock_plan.txt
-report_checks -path_delay max -group_path_count 3 -sort_by_slack -format full_clock_expanded > $report_dir/final_setup.rpt
-report_checks -path_delay min -group_path_count 3 -sort_by_slack -format full_clock_expanded > $report_dir/final_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.rpt
-check_setup -verbose > $report_dir/final_check_setup.rpt
-set drc_report [expr {[file exists $report_dir/eco_route_drc.rpt] ? "$report_dir/eco_route_drc.rpt" : "$report_dir/5_2_route_drc.rpt"}]
-write_flow_checks $report_dir/final_checks.tsv $drc_report
+# THRESHOLD RECOVERY
+# SLVT may take at most 32 % of the cells. At the 151.2 um outline the
+# partition came out of routing at 32.3 %, from threshold swaps in the tree
+# stage's repair. Cells with room to spare go back to LVT, whose footprint
+# and pins are the same, so no wire moves. The cells with the most setup
+# slack go first, in batches, and a batch that costs the worst slack is taken
+# back.
+proc vt_share {} {
+    set sl 0
+    set total 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [[$inst getMaster] getName]
+        if {[regexp {^(FILLER|DECAP|TAPCELL)} $name] || ![regexp {_ASAP7_75t_(L|R|SL)$} $name -> vt]} {
+            continue
+        }
+        incr total
+        if {$vt eq "SL"} {
+            incr sl
+        }
+    }
+    return [list $sl $total]
+}
+
+proc vt_candidates {margin} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match *_ASAP7_75t_SL $master] || [$inst isDoNotTouch]} {
+            continue
+        }
+        set lvt [get_lib_cells -quiet */[string range $master 0 end-2]L]
+        if {$lvt eq ""} {
+            continue
+        }
+        set slack ""
+        set clock 0
+        foreach pin [get_pins -of_objects [get_cells [plain_name $inst]] -filter "direction == output"] {
+            if {[sta::is_clock $pin]} {
+                set clock 1
+            }
+            foreach property {slack_max_rise slack_max_fall} {
+                set value [get_property $pin $property]
+                if {$value ne "" && $value ne "INF" && ($slack eq "" || $value < $slack)} {
+                    set slack $value
+                }
+            }
+        }
+        if {!$clock && $slack ne "" && $slack > $margin} {
+            lappend found [list $slack [plain_name $inst] [lindex $lvt 0]]
+        }
+    }
+    return [lsort -real -decreasing -index 0 $found]
+}
+
+lassign [vt_share] sl total
+set start_share [expr {100.0 * $sl / $total}]
+if {$start_share > $slvt_goal} {
+    set start_wns [worst_slack -max]
+    set swapped 0
+    set margin $vt_recovery_margin
+    while {100.0 * $sl / $total > $slvt_goal && $margin < 1000} {
+        set need [expr {int(ceil($sl - $slvt_goal * $total / 100.0))}]
+        set batch [lrange [vt_candidates $margin] 0 [expr {min($need, $vt_recovery_batch) - 1}]]
+        if {[llength $batch] == 0} {
+            break
+        }
+        set undo {}
+        foreach entry $batch {
+            lassign $entry slack name lvt
+            lappend undo [list $name [get_lib_cells -of_objects [get_cells $name]]]
+            replace_cell $name $lvt
+        }
+        if {[worst_slack -max] < $start_wns - 1.0} {
+            foreach entry $undo {
+                replace_cell {*}$entry
+            }
+            set margin [expr {$margin + 20}]
+            puts "eco: a batch of [llength $batch] threshold swaps cost setup, taken back; margin now $margin ps"
+            continue
+        }
+        incr swapped [llength $batch]
+        incr sl -[llength $batch]
+    }
+    puts [format "eco: %d cells from SLVT to LVT, SLVT %.2f %% to %.2f %% of %d cells, worst setup %.1f ps to %.1f ps" \
+        $swapped $start_share [expr {100.0 * $sl / $total}] $total $start_wns [worst_slack -max]]
+}
+
+# The shift-mode hold stage and the final reports follow on this database;
+# the top's flat port check reads it with its parasitics.
+save_stage 6_1_eco
+file rename -force $build_dir/eco.spef $build_dir/6_1_eco.spef

@@ -17,6 +17,13 @@ detailed_placement
 # REPAIR
 estimate_parasitics -placement
 buffer_ports
+# Each data port meets one buffer. Left free, timing repair after the tree
+# moved logic onto the nets of apb_paddr[6] and apb_paddr[8], beside their
+# buffers, which sign-off's port check fails. The nets between the ports and
+# their buffers are held from then on.
+set port_nets [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+set_dont_touch $port_nets
+puts "place: [llength $port_nets] port nets held"
 repair_design
 detailed_placement
 estimate_parasitics -placement

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/clock_plan.tcl
 
 # Shift mode has its own clock on the core pin and every scan input live, so
 # its hold misses (scan_in straight into the first SI pin) never show under
@@ -16,43 +17,6 @@ estimate_parasitics -placement
 # a little short, so that the many status paths from div2 back to pclk keep
 # their hold too. Its buffers are kept from later repair, which sees them on
 # no timed path.
-proc tree_clock_pins {net} {
-    set found {}
-    set nets [list $net]
-    while {[llength $nets] > 0} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV|ICG)} $master]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend nets [$output getNet]
-                    }
-                }
-            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-                lappend found [get_pins [plain_name $inst]/CLK]
-            }
-        }
-    }
-    return $found
-}
-
-proc mean_arrival {pins} {
-    set values {}
-    foreach pin $pins {
-        set arrival [clock_arrival $pin max]
-        if {$arrival ne ""} {
-            lappend values $arrival
-        }
-    }
-    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-
 set block [ord::get_db_block]
 foreach pin_name $shift_delay_pins {
     set mux [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin_name]]]]

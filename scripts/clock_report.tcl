@@ -118,11 +118,30 @@ foreach level [dict keys $families] {
         }
     }
 }
+# A register that no clock reaches at all (an open clock pin, or one tied
+# off) is listed the same way.
+set clocked {}
+foreach clock [all_clocks] {
+    foreach pin [all_registers -clock [get_name $clock] -edge_triggered -clock_pins] {
+        dict set clocked [get_full_name $pin] 1
+    }
+}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[lsearch -exact $macro_names [get_property $cell ref_name]] >= 0} {
+        continue
+    }
+    if {![dict exists $clocked [get_full_name $pin]]} {
+        dict set unclocked [get_full_name $pin] "no clock"
+    }
+}
+
 # A register of a clock that has no arrival at its clock pin is an open or
 # a break in the tree, and fails the report.
 dict for {pin clock} $unclocked {
     incr failures
-    lappend lines "FAIL $pin: a register of $clock with no clock arrival"
+    lappend lines [expr {$clock eq "no clock" ? "FAIL $pin: a register that no clock reaches"
+                         : "FAIL $pin: a register of $clock with no clock arrival"}]
 }
 
 dict for {family values} $all_latency {
@@ -163,8 +182,9 @@ foreach level [dict keys $families] {
 
 # REPORT
 set note [estimate_note]
-file mkdir build/flat
-set report [open build/flat/clock_report.txt w]
+set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "build/flat/clock_report.txt"}]
+file mkdir [file dirname $report_file]
+set report [open $report_file w]
 puts $report "netlists $top_netlist $partition_netlist"
 puts $report "parasitics $top_spef $partition_spef"
 if {$note ne ""} {

@@ -54,6 +54,14 @@ read_verilog $partition_netlist
 read_verilog $top_netlist
 link_design nrb_top
 
+# PARASITICS
+# Read ahead of the constraints, as sign-off does, so that the port budgets'
+# reference pins are chosen on the wired clock arrivals.
+read_spef $top_spef
+foreach instance $partitions {
+    read_spef -path $instance $partition_spef
+}
+
 # CONSTRAINTS
 set ::clock_tree_built 1
 read_sdc constraints/nrb_top.$mode.sdc
@@ -77,12 +85,6 @@ if {$mode eq "func"} {
         set_clock_uncertainty -hold 8 [get_clocks [list $div2 $div4]]
         set_propagated_clock [get_clocks [list $div2 $div4]]
     }
-}
-
-# PARASITICS
-read_spef $top_spef
-foreach instance $partitions {
-    read_spef -path $instance $partition_spef
 }
 
 proc estimate_note {} {

@@ -37,7 +37,7 @@ def trace(modules, module, net, chains_below):
             net = bits["D"]
         elif cell.startswith(("BUF", "HB")):
             net = bits["A"]
-        elif cell.startswith("INV"):
+        elif cell.startswith(("INV", "CKINVDC")):
             inversions += 1
             net = bits["A"]
         elif cell in modules:

@@ -1,7 +1,7 @@
 # OUTLINE
 # Sized for 62 % utilization after routing, see the run record of the first synthesis.
-set die_width 152.28
-set die_height 152.28
+set die_width 151.20
+set die_height 151.20
 set core_margin 1.08
 set partition_names {}
 set level_lefs {}
@@ -64,6 +64,13 @@ set shift_hold_sources {}
 set shift_hold_ports {}
 set shift_port_hold_margin 0
 set shift_delay_pins {}
+set shift_eco_sources {}   ;# held words whose shift hold is mended again on the routed layout
+set shift_eco_margin 10
+set shift_flat_ports {}   ;# outputs whose shift hold is mended on flat figures
+set shift_flat_port_margin 15
+set slvt_goal 30.0                     ;# % of cells; the specification allows 32
+set vt_recovery_margin 30              ;# ps of setup slack a cell keeps before it goes back to LVT
+set vt_recovery_batch 400
 set divider_reader_delays 0    ;# hold repair mends the partition readers without a setup loss
 set divider_delay_cell BUFx2_ASAP7_75t_R
 set divider_delay_step 10    ;# ps a buffer at the fast corner, a little under what it gives

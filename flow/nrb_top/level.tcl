@@ -1,5 +1,5 @@
 # OUTLINE
-set partition_size 152.28
+set partition_size 151.20
 set partition_channel 10.8             ;# also west of each partition, for its phase pins
 set strip_height 91.8
 set core_margin 1.08
@@ -81,6 +81,13 @@ set shift_hold_sources {u_apb/u_config_xfer/held*}
 set shift_hold_ports {scan_out* ch*_cmd_*}
 set shift_port_hold_margin 50
 set shift_delay_pins {u_clkgen/u_apb_mux/u_mux/B1}   ;# scan leg of the pclk root mux
+set shift_eco_sources {u_apb/u_config_xfer/held* u_apb/u_status_xfer/held* u_apb/u_*_xfer/request* u_apb/u_*_xfer/acknowledge*}   ;# held words and handshake flops, whose shift hold is mended again on the routed layout
+set shift_eco_margin 20
+set shift_flat_ports {apb_prdata* apb_pready apb_pslverr scan_out*}   ;# outputs whose shift hold is mended on flat figures
+set shift_flat_port_margin 15
+set slvt_goal 30.0                     ;# % of cells; the specification allows 32
+set vt_recovery_margin 30
+set vt_recovery_batch 400
 set divider_reader_delays 1
 set divider_delay_cell BUFx2_ASAP7_75t_R
 set divider_delay_step 10    ;# ps a buffer at the fast corner, a little under what it gives
