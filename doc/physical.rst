@@ -182,17 +182,18 @@ repeats until every group lies within 3 ps of its target (three rounds
 at most). In a partition it holds the divided trees 90 ps after the core
 tree.
 
-The top's core tree is the one figure that this does not reach. The tree
-builder balances the core sinks against the divided tree that hangs behind
-the divider count, with its clock gates, so the top's core sinks come out
-of the tree stage about 40 ps later than the 670 ps aimed at, and no step
-after it can take delay out of a tree. Three ways round it were tried at
-the top and are recorded in *Clock plan and outline*: the builder without
-timing (core at 779 ps on placement parasitics), the count's clock pins
-taken off the tree while it is built (core 626 ps, but the builder then
-padded the div2 tree to 922 ps), and the builder told to ignore insertion
-behind gates (core 659 ps, div2 888 ps), all on placement parasitics.
-None is kept.
+At commit 9f19a96 the top's core tree came out of the tree stage about
+40 ps later than the 670 ps aimed at, and no step after it can take delay
+out of a tree; three ways round it failed (run record *Clock plan and
+outline*). At the 151.2 um outline (commit e4cf077) the same flow gave a
+core tree of 564 ps at the flat reading before the trim, which the trim
+lengthened to about 666 ps. The builder's result thus moves with placement
+by more than the window, and nothing in the flow bounds it from above.
+
+The trim moves the core root, the count and the partition pins in both
+modes, and the scan legs stay where the tree stage put them. A shift-mode
+stage after the trim therefore pads the legs again on the extracted
+layout (below).
 
 The plan's first split (350 ps to the partition pin, 300 ps inside) is not
 kept. The partition's natural core latency decides it, about 290 ps from
@@ -206,6 +207,18 @@ hold is left between pclk and div2 is mended at the source of the held
 configuration word, whose delay costs nothing in functional mode, and in
 front of the scan outputs and command lanes. Those buffers are kept from
 later repair, which would see them on no path it checks.
+
+After the clock trim, the shift-mode stage (``flow/shift_eco.tcl``) reads
+the routed layout with the shift-mode constraints. It pads the div2 leg to
+the mean of the core registers and the pclk leg to 40 ps ahead of the mean
+of the others, on extracted parasitics; delays the held status and
+configuration words and the handshake flops of both transfers at their
+source, a buffer at a time, until each has 20 ps of shift hold at both
+corners; and delays the APB and scan outputs in front of their output
+buffers by their flat hold at both corners, which a flat run of the
+trimmed layout writes (``flow/flat_ports.tcl``), since the output budgets
+count from the mean of every register in the block. It then routes and
+extracts again.
 
 Every level runs its own divider from ``core_clk``. ``div_run`` and the
 core-family reset reach all five dividers through two registers, one in

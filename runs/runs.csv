@@ -37,3 +37,6 @@ bench_mutants_893020d,nrb_chan,bench,,,,,,,,,,18_mutant_and_weakness_tests.rst
 bench_mutants_893020d,nrb_top,bench,,,,,,,,,,18_mutant_and_weakness_tests.rst
 make_signoff_9f19a96,nrb_chan,route,73166,19.7,,9.6,1,0,10335.0,60.61,,21_clock_plan_and_outline.rst
 flat_9f19a96,nrb_top,route,,-89.4,,9.6,,,,,,21_clock_plan_and_outline.rst
+make_signoff_e4cf077,nrb_chan,route,74927,22.1,,11.8,,0,10490.1,62.17,30.00,22_shift_eco_and_outline.rst
+make_signoff_e4cf077,nrb_top,route,23011,9.7,,8.7,,0,,61.53,0.60,22_shift_eco_and_outline.rst
+flat_e4cf077,nrb_top,route,,-18.4,,-5.1,,,,,,22_shift_eco_and_outline.rst
