@@ -70,7 +70,7 @@ $$($(1)_dir)/5_2_route.odb: $$($(1)_dir)/stamps/route
 	LEVEL=$(1) SDC_FILE=$$($(1)_sdc) $$(PNR) flow/route.tcl > $$($(1)_dir)/logs/5_route.log 2>&1
 
 $$($(1)_dir)/stamps/eco: $$($(1)_dir)/5_2_route.odb $$($(1)_eco_inputs) $$($(1)_sdc) $$(FLOW_COMMON) \
-	    $$($(1)_shift_sdc) flow/$(1)/level.tcl flow/eco.tcl flow/shift_eco.tcl flow/final.tcl flow/clock_plan.tcl \
+	    $$($(1)_shift_sdc) flow/$(1)/level.tcl flow/eco.tcl flow/port_eco.tcl flow/shift_eco.tcl flow/final.tcl flow/clock_plan.tcl \
 	    flow/flat_ports.tcl scripts/flat_design.tcl \
 	    $$(PNR_FILES) FORCE
 	$$(call write_stamp,)
@@ -78,7 +78,12 @@ $$($(1)_dir)/stamps/eco: $$($(1)_dir)/5_2_route.odb $$($(1)_eco_inputs) $$($(1)_
 $$($(1)_dir)/final.odb: $$($(1)_dir)/stamps/eco
 	LEVEL=$(1) SDC_FILE=$$($(1)_sdc) $$(PNR) flow/eco.tcl > $$($(1)_dir)/logs/6_eco.log 2>&1
 	$$(if $$(filter nrb_top,$(1)),for corner in slow fast; do \
-	    TOP_STAGE=6_1_eco CORNER=$$$$corner OUT=$$($(1)_dir)/reports/6_1_eco_flat_ports_$$$$corner.txt \
+	    MODE=func TOP_STAGE=6_1_eco CORNER=$$$$corner OUT=$$($(1)_dir)/reports/6_1_eco_flat_func_$$$$corner.txt \
+	        $$(PNR) flow/flat_ports.tcl > $$($(1)_dir)/logs/6_1_flat_func_$$$$corner.log 2>&1 || exit 1; \
+	done)
+	$$(if $$(filter nrb_top,$(1)),LEVEL=$(1) SDC_FILE=$$($(1)_sdc) $$(PNR) flow/port_eco.tcl > $$($(1)_dir)/logs/6_1_port_eco.log 2>&1)
+	$$(if $$(filter nrb_top,$(1)),for corner in slow fast; do \
+	    MODE=shift TOP_STAGE=6_1_port CORNER=$$$$corner OUT=$$($(1)_dir)/reports/6_1_port_flat_ports_$$$$corner.txt \
 	        $$(PNR) flow/flat_ports.tcl > $$($(1)_dir)/logs/6_1_flat_ports_$$$$corner.log 2>&1 || exit 1; \
 	done)
 	LEVEL=$(1) SDC_FILE=$$($(1)_shift_sdc) $$(PNR) flow/shift_eco.tcl > $$($(1)_dir)/logs/6_shift_eco.log 2>&1

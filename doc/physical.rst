@@ -100,8 +100,9 @@ Clocking
 ============================  ==========  ==================================
 Quantity                      Target      We aim at
 ============================  ==========  ==================================
-Core insertion from the pin   650 ps      660 ps (670 ps at the top)
+Core insertion from the pin   650 ps      660 ps (672 ps at the top)
 Divided insertion             765 ps      765 ps, mean of each tree
+                                          (753 ps at the top)
 Skew in a partition           60 ps       about 45 ps
 Skew across levels            120 ps      about 70 ps (core)
 Spread at crossing flops      80 ps       about 75 ps
@@ -113,14 +114,20 @@ registers at either end of any core-to-divided or divided-to-core path
 
 * In a partition every divided flop (the port registers) is a crossing
   flop, and 351 of the 9,645 core flops are. The divided trees sit 90 ps
-  after the core tree, and the core crossing flops are moved 30 ps late,
-  so the crossing flops lie within 90 + 5 - (30 - 8), about 75 ps, and the
-  core flops within about 45 ps.
+  after the core tree, and the core crossing flops are moved 33 ps late.
+  At a lag of 30 ps the spread came out at 80.2 ps at sign-off, since a
+  leaf is padded by its mean and its earliest flops stay some 8 ps under
+  it; a larger lag raises the partition's core skew (58.8 ps at 33 ps in
+  the flow's flat reading, against 60), and a smaller divided lead took
+  two partitions' div4 trees under 740 ps.
 * At the top 513 of the 537 core flops are crossing flops, so the core
-  tree as a whole sits at the late edge (670 ps) and the divided flops
-  that are not crossing flops are moved 85 ps late instead. The divided
-  crossing flops then sit about 50 ps under the div2 mean, at the early
-  edge of the divided window.
+  tree as a whole sits at the late edge (672 ps), its leaves under the
+  core mean are padded to it (a crossing lag of 0), and the divided flops
+  that are not crossing flops are moved 70 ps late instead. The divided
+  crossing flops then sit about 25 ps under the div2 mean, at the early
+  edge of the divided window, so the top's div2 mean is held at 753 ps,
+  12 ps under the plan's 765 ps, to bring them within 80 ps of the core
+  crossing flops.
 
 Distribution
 ~~~~~~~~~~~~
@@ -153,10 +160,10 @@ this order:
    from the tap, a BUFx12 every 60 um, and the scan legs rejoin the tap,
    so that the tap carries all of its loads before anything is measured.
 #. The core tree keeps its natural latency, *C* in a partition. At the
-   top the trim after routing pads it towards 670 ps where it comes
+   top the trim after routing pads it towards 672 ps where it comes
    early.
 #. The count's clock is delayed until the latest divided tree reaches its
-   target (*C* + 90 ps in a partition, the trim's 765 ps mean at the
+   target (*C* + 90 ps in a partition, the trim's 753 ps mean at the
    top). Keeping the count as late as the
    trees allow shortens both the setup into it and the hold from it to
    its readers. The other divided trees are padded after their muxes.
@@ -208,17 +215,33 @@ configuration word, whose delay costs nothing in functional mode, and in
 front of the scan outputs and command lanes. Those buffers are kept from
 later repair, which would see them on no path it checks.
 
-After the clock trim, the shift-mode stage (``flow/shift_eco.tcl``) reads
+After the clock trim, the top's port ECO (``flow/port_eco.tcl``) mends
+its ports on flat figures. A flat run of the trimmed layout, both netlists
+at both corners with the functional constraints (``flow/flat_ports.tcl``),
+writes each port's worst hold and setup. An input whose flat setup is
+under 15 ps loses hold buffers that the top's repair put in its line,
+nearest the port first, as far as its flat hold at both corners keeps
+15 ps; a port whose flat hold is under 15 ps gets delay buffers beside its
+port buffer, as far as its flat setup keeps 15 ps. Each buffer is counted
+at the least it gives on the side to be mended and the most it costs on
+the other (25 and 35 ps at SS, 10 and 20 ps at FF). On e4cf077's layouts
+the receive inputs carried up to 16 hold buffers, repaired against the
+top's div2 tree before the trim moved it 157 ps later, and
+``ch0_rx_data[20]`` missed setup by 18.4 ps flat at SS with 128 ps of hold
+to spare at FF; ``up_phase`` missed hold by 5.1 ps at FF, and its setup
+at SS leaves room for one delay buffer only.
+
+After the port ECO, the shift-mode stage (``flow/shift_eco.tcl``) reads
 the routed layout with the shift-mode constraints. It pads the div2 leg to
 the mean of the core registers and the pclk leg to 40 ps ahead of the mean
 of the others, on extracted parasitics; delays the held status and
 configuration words and the handshake flops of both transfers at their
 source, a buffer at a time, until each has 20 ps of shift hold at both
 corners; and delays the APB and scan outputs in front of their output
-buffers by their flat hold at both corners, which a flat run of the
-trimmed layout writes (``flow/flat_ports.tcl``), since the output budgets
-count from the mean of every register in the block. It then routes and
-extracts again.
+buffers, and the scan inputs behind theirs, by their flat hold at both
+corners, which a flat run of the port ECO's layout writes in shift mode,
+since the port budgets count from the mean of every register in the
+block. It then routes and extracts again.
 
 Every level runs its own divider from ``core_clk``. ``div_run`` and the
 core-family reset reach all five dividers through two registers, one in

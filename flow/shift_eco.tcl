@@ -2,7 +2,9 @@ source flow/common.tcl
 source flow/clock_plan.tcl
 # Read with the shift-mode constraints: scan_clk on every root mux and the
 # scan inputs live.
-load_stage_corners 6_1_eco
+# The top's shift stage follows its port ECO; a partition's follows the trim.
+set shift_input [expr {[info exists shift_eco_stage] ? $shift_eco_stage : "6_1_eco"}]
+load_stage_corners $shift_input
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $signal_layers -] bottom_layer top_layer
@@ -184,15 +186,17 @@ foreach pattern $shift_eco_sources {
     }
 }
 
-# OUTPUT PORTS, FLAT
-# The top's output budgets in shift mode count from the mean clock arrival of
+# PORTS, FLAT
+# The top's port budgets in shift mode count from the mean clock arrival of
 # every register in the block, which only a flat reading shows (the flat
 # port check on this stage's input). The ports listed here carry slow
-# functional paths or none, so a delay in front of their output buffers
-# costs nothing.
+# functional paths or none, so a delay in front of an output's buffer, or
+# behind an input's, costs nothing. An input's figure is taken as the flat
+# run gave it: its capture registers are the partitions' chain heads, which
+# this stage does not move.
 foreach pattern $shift_flat_ports {
     foreach corner {slow fast} {
-        set file $report_dir/6_1_eco_flat_ports_$corner.txt
+        set file $report_dir/${shift_input}_flat_ports_$corner.txt
         if {![file exists $file]} {
             error "shift eco: no flat port figures in $file"
         }
@@ -228,15 +232,30 @@ foreach pattern $shift_flat_ports {
         if {$count <= 0} {
             continue
         }
-        set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
-        set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
-        for {set index 0} {$index < $count} {incr index} {
-            insert_buffer -load_pins $input -buffer_cell $divider_delay_cell \
+        if {[get_property $port direction] eq "input"} {
+            set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]]
+            set loads [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]] \
+                -filter "direction == input"]
+            set where after
+        } else {
+            set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+            set loads [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+            set where before
+        }
+        insert_buffer -load_pins $loads -buffer_cell $divider_delay_cell \
+            -buffer_name shift_eco_delay -net_name shift_eco_delay_net
+        for {set index 1} {$index < $count} {incr index} {
+            # Each further buffer goes next to the port's own buffer again.
+            if {$where eq "after"} {
+                set loads [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]] \
+                    -filter "direction == input"]
+            }
+            insert_buffer -load_pins $loads -buffer_cell $divider_delay_cell \
                 -buffer_name shift_eco_delay -net_name shift_eco_delay_net
         }
         incr added $count
-        puts [format "shift eco: %d delay buffers before the buffer of %s (flat hold %.1f ps, its launch clock's move included)" \
-            $count $name $worst]
+        puts [format "shift eco: %d delay buffers %s the buffer of %s (flat hold %.1f ps, its launch clock's move included)" \
+            $count $where $name $worst]
     }
 }
 puts "shift eco: $added delay buffers in all"

@@ -52,7 +52,7 @@ set clock_core_target natural
 set clock_divided_target lead
 set clock_divided_lead 90
 set clock_crossing_target lag
-set clock_crossing_lag 30
+set clock_crossing_lag 33
 set clock_divided_lag 0
 set clock_pad_cell BUFx4_ASAP7_75t_L
 set clock_crossing_cell BUFx6f_ASAP7_75t_L

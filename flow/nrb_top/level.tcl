@@ -58,7 +58,11 @@ set clock_divided_clocks {div2_clk}
 # root and leaves the absolute targets to the trim.
 set clock_core_target natural
 set clock_divided_target 0
-set clock_crossing_target none
+# Nearly every core flop here is a crossing flop, so the crossing lag of 0
+# pads only the core leaves under the core mean up to it, which narrows the
+# core window from below (54 to 45 ps in the trial on e4cf077's layouts).
+set clock_crossing_target lag
+set clock_crossing_lag 0
 set clock_divided_lag 70
 set clock_partition_total 660
 set partition_clock_report build/nrb_chan/reports/final_clock_plan.txt
@@ -67,8 +71,12 @@ set clock_crossing_cell BUFx6f_ASAP7_75t_L
 set eco_rounds 3
 set eco_tolerance 3.0
 set clock_core_total 660
-set clock_top_core_total 670
-set clock_divided_total 765
+set clock_top_core_total 672          ;# flat mean of the top's core tree; the flat reading runs 4 ps over sign-off's
+# The top's divided crossing flops are the early edge of its div2 window,
+# some 25 ps under its mean, and must lie within 80 ps of the core crossing
+# flops, so the top's div2 mean is held 12 ps under the plan's 765 ps (the
+# window allows 740 to 790).
+set clock_divided_total 753
 set clock_trim_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_trunk_cell BUFx12_ASAP7_75t_L
 set clock_trunk_spacing 60
@@ -83,8 +91,15 @@ set shift_port_hold_margin 50
 set shift_delay_pins {u_clkgen/u_apb_mux/u_mux/B1}   ;# scan leg of the pclk root mux
 set shift_eco_sources {u_apb/u_config_xfer/held* u_apb/u_status_xfer/held* u_apb/u_*_xfer/request* u_apb/u_*_xfer/acknowledge*}   ;# held words and handshake flops, whose shift hold is mended again on the routed layout
 set shift_eco_margin 20
-set shift_flat_ports {apb_prdata* apb_pready apb_pslverr scan_out*}   ;# outputs whose shift hold is mended on flat figures
+set shift_flat_ports {apb_prdata* apb_pready apb_pslverr scan_out* scan_in*}   ;# ports whose shift hold is mended on flat figures
 set shift_flat_port_margin 15
+set shift_eco_stage 6_1_port           ;# the shift-mode stage follows the port ECO
+set port_eco_setup_margin 15           ;# ps of flat setup that a port keeps
+set port_eco_hold_margin 15            ;# ps of flat hold that a port keeps
+set port_eco_step_slow_least 25        ;# ps a BUFx2 gives at least at the slow corner
+set port_eco_step_fast_least 10        ;# and at the fast corner
+set port_eco_step_slow_most 35         ;# ps a BUFx2 gives at most at the slow corner
+set port_eco_step_fast_most 20         ;# and at the fast corner
 set slvt_goal 30.0                     ;# % of cells; the specification allows 32
 set vt_recovery_margin 30
 set vt_recovery_batch 400
