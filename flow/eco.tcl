@@ -216,6 +216,48 @@ foreach port {scan_en scan_mode} {
     }
 }
 puts "eco: $resized drivers on the test control trees resized"
+# The ports themselves drive the first net of each tree: an input held by
+# case analysis gets no port buffer, and the port's net is held from the
+# placement on. In the run of commit edf18dd the driving cell of the
+# constraints (BUFx4) reached 341.8 ps at SS on the pclk root mux's select,
+# 234 um from the scan_mode pin, against the 320 ps limit. Loads farther
+# than test_port_reach from their port get a buffer of their own, placed
+# near the port, a tenth of the way to their centroid, so that it drives
+# the long wire. Placed at the centroid, a BUFx8 took the long wire on its
+# own input and reached 370.6 ps there.
+if {[info exists test_port_reach]} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach port {scan_en scan_mode} {
+        set bterm [$block findBTerm $port]
+        set box [$bterm getBBox]
+        set far {}
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set pin_box [$iterm getBBox]
+            set distance [expr {(abs([$pin_box xCenter] - [$box xCenter]) + abs([$pin_box yCenter] - [$box yCenter])) / double($dbu)}]
+            if {$distance > $test_port_reach} {
+                lappend far [sta_pin $iterm]
+            }
+        }
+        if {[llength $far] == 0} {
+            continue
+        }
+        set net [get_nets -of_objects [get_ports $port]]
+        unset_dont_touch $net
+        lassign [pins_centroid $far] far_x far_y
+        set port_x [expr {[$box xCenter] / double($dbu)}]
+        set port_y [expr {[$box yCenter] / double($dbu)}]
+        set location [list [expr {$port_x + 0.1 * ($far_x - $port_x)}] [expr {$port_y + 0.1 * ($far_y - $port_y)}]]
+        insert_buffer -load_pins $far -buffer_cell $test_port_buffer -location $location \
+            -buffer_name ${port}_far -net_name ${port}_far_net
+        set_dont_touch $net
+        incr resized
+        puts "eco: [llength $far] loads of $port farther than $test_port_reach um buffered: [join [lmap pin $far {get_full_name $pin}] {, }]"
+    }
+}
 if {$resized > 0} {
     remove_fillers
     detailed_placement

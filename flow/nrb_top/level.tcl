@@ -114,6 +114,8 @@ set cts_hold_margin 15                 ;# hold inside the partition reads 4 to 6
 
 # ROUTING
 set test_control_rtl_cells {u_clkgen/u_apb_mux/u_sel_inv}   ;# an INVx2 on the scan_mode tree reached 355 ps
+set test_port_reach 100               ;# um from the scan_en or scan_mode pin beyond which a load gets its own buffer
+set test_port_buffer BUFx12_ASAP7_75t_R
 set route_setup_margin 5
 set route_hold_margin 10
 set routed_setup_margin 12                ;# sign-off reads the staging memory inputs 6 ps worse than the flow
