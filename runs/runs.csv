@@ -40,3 +40,7 @@ flat_9f19a96,nrb_top,route,,-89.4,,9.6,,,,,,21_clock_plan_and_outline.rst
 make_signoff_e4cf077,nrb_chan,route,74927,22.1,,11.8,,0,10490.1,62.17,30.00,22_shift_eco_and_outline.rst
 make_signoff_e4cf077,nrb_top,route,23011,9.7,,8.7,,0,,61.53,0.60,22_shift_eco_and_outline.rst
 flat_e4cf077,nrb_top,route,,-18.4,,-5.1,,,,,,22_shift_eco_and_outline.rst
+make_signoff_edf18dd,nrb_chan,route,74686,23.2,,11.9,,0,10549.0,,,24_port_eco_and_crossing_windows.rst
+make_signoff_edf18dd,nrb_top,route,23271,26.1,,16.6,,0,,,,24_port_eco_and_crossing_windows.rst
+dev_f643d52,nrb_top,route,,26.1,,16.6,,0,,,,24_port_eco_and_crossing_windows.rst
+flat_f643d52,nrb_top,route,,23.2,,2.5,,,,,,24_port_eco_and_crossing_windows.rst
