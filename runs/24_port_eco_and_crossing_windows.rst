@@ -150,8 +150,11 @@ constraints (BUFx4) drives seven loads on it, the mux 234 um from the pin
 (39 fF of wire). In the run at e4cf077 the same net passed. The clock
 trim's test-control step, which sized the drivers on the scan_en and
 scan_mode trees, skipped the port itself, which has no driver cell. It now
-gives the loads farther than 100 um from either port a BUFx8 of their own
-at their centroid, and the stage routes again.
+gives the loads farther than 100 um from either port a BUFx12 of their
+own, placed a tenth of the way from the port to their centroid so that it
+drives the long wire, and the stage routes again. A first try put a BUFx8
+at the loads' centroid; the port's own driver then still drove the long
+wire to it, and the pin read 370.6 ps at SS on the development build.
 
 Fix at f643d52, development build
 ---------------------------------

@@ -44,3 +44,6 @@ make_signoff_edf18dd,nrb_chan,route,74686,23.2,,11.9,,0,10549.0,,,24_port_eco_an
 make_signoff_edf18dd,nrb_top,route,23271,26.1,,16.6,,0,,,,24_port_eco_and_crossing_windows.rst
 dev_f643d52,nrb_top,route,,26.1,,16.6,,0,,,,24_port_eco_and_crossing_windows.rst
 flat_f643d52,nrb_top,route,,23.2,,2.5,,,,,,24_port_eco_and_crossing_windows.rst
+make_signoff_5746ff9,nrb_chan,route,,23.2,,11.9,,0,10549.0,62.44,22.18,25_clean_signoff_5746ff9.rst
+make_signoff_5746ff9,nrb_top,route,,26.1,,16.6,,0,3021.8,,0.46,25_clean_signoff_5746ff9.rst
+flat_5746ff9,nrb_top,route,,23.2,,2.5,,,,,,25_clean_signoff_5746ff9.rst

@@ -22,7 +22,7 @@ nrb_top,bench_diemix_interval_cycles,1024
 nrb_top,bench_failure_interval_cycles,1325
 nrb_top,bench_workload_iterations,12
 nrb_top,bench_worstorder_interval_cycles,1024
-nrb_top,cell_area_um2,3020.12
+nrb_top,cell_area_um2,3021.81
 nrb_top,core_area_um2,162934
 nrb_top,die_area_um2,164896
 nrb_top,excepted_endpoints,3082
@@ -35,4 +35,4 @@ nrb_top,power_mw,378.372
 nrb_top,setup_slack_ns,0.026066
 nrb_top,synth_cells,8647
 nrb_top,timed_endpoints,15480
-nrb_top,wire_length_um,333681
+nrb_top,wire_length_um,333785
