@@ -140,3 +140,13 @@ not applicable: frozen, antenna, rebuilt, levels, faults``, its ``lock``
 comparing both limits files and its ``record`` comparing 20 figures with
 those of the ``make signoff`` run. Its notes are those listed above for
 the partition.
+
+``nrb_top`` ended at 5,661 s (DRC was the last check) with ``SIGNOFF PASS
+nrb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults``:
+``lock`` compared both limits files, ``record`` compared 21 figures with
+those of the ``make signoff`` run, and ``levels``, which needs the
+partition's own pass on the same GDS, passed. Its notes are those listed
+above for the top.
+
+Release 1.1 is the commit that carries this record in full, tagged
+``v1.1``.
