@@ -261,18 +261,28 @@ eco: gds views eco-src
 ECO_LIBS = $(shell echo 'source flow/platform.tcl; puts [cell_libs SS]' | tclsh)
 ECO_MACRO_LIBS = build/nrb_chan/nrb_chan_slow.lib $(shell echo 'source flow/platform.tcl; puts $$macro_libs' | tclsh)
 
-build/nrb_top/stamps/function_eco: build/nrb_top/release.odb build/nrb_top/release.v build/nrb_top/synth.v \
-	    $(nrb_top_sdc) $(FLOW_COMMON) flow/nrb_top/level.tcl flow/function_eco.tcl flow/eco_patch.py \
-	    flow/eco_place.py flow/scan.tcl $(PNR_FILES) FORCE
-	$(call write_stamp,)
+# The patch step is redone only when the netlists, views or its script
+# change, and the layout step when the patch or the layout scripts do.
+build/nrb_top/stamps/eco_patch: build/nrb_top/release.v build/nrb_top/synth.v build/nrb_chan/nrb_chan_slow.lib \
+	    flow/eco_patch.py FORCE
+	$(call write_stamp,$(ECO_LIBS) $(ECO_MACRO_LIBS))
 
-build/nrb_top/eco/final.done: build/nrb_top/stamps/function_eco
+build/nrb_top/eco/patch.tsv: build/nrb_top/stamps/eco_patch
 	@mkdir -p build/nrb_top/eco build/nrb_top/logs
 	python3 flow/eco_patch.py --routed build/nrb_top/release.v --revised build/nrb_top/synth.v \
 	    $(foreach lib,$(ECO_LIBS),--lib $(lib)) $(foreach lib,$(ECO_MACRO_LIBS),--macro-lib $(lib)) \
 	    --out build/nrb_top/eco/patch.tsv --report build/nrb_top/eco/patch.txt --work build/nrb_top/eco/proof \
 	    > build/nrb_top/logs/7_0_eco_patch.log 2>&1
-	LEVEL=nrb_top SDC_FILE=$(nrb_top_sdc) $(PNR) flow/function_eco.tcl > build/nrb_top/logs/7_1_function_eco.log 2>&1
+
+build/nrb_top/stamps/function_eco: build/nrb_top/release.odb build/nrb_top/release.v build/nrb_top/eco/patch.tsv \
+	    $(nrb_top_sdc) $(nrb_top_shift_sdc) $(FLOW_COMMON) flow/nrb_top/level.tcl flow/function_eco.tcl \
+	    flow/eco_place.py flow/function_shift_hold.tcl flow/scan.tcl $(PNR_FILES) FORCE
+	$(call write_stamp,)
+
+build/nrb_top/eco/final.done: build/nrb_top/stamps/function_eco
+	@mkdir -p build/nrb_top/eco build/nrb_top/logs
+	LEVEL=nrb_top SDC_FILE=$(nrb_top_sdc) ECO_SHIFT_SDC=$(nrb_top_shift_sdc) ECO_PNR="$(PNR)" \
+	    $(PNR) flow/function_eco.tcl > build/nrb_top/logs/7_1_function_eco.log 2>&1
 	LEVEL=nrb_top EXTRA_LEFS="$(nrb_top_lefs)" EXTRA_GDS="$(nrb_top_gds)" $(PYTHON_EXE) flow/gds.py \
 	    > build/nrb_top/logs/7_2_gds.log 2>&1
 	for corner in $(VIEW_CORNERS); do \

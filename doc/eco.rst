@@ -92,8 +92,29 @@ and the existing pins that must be moved to new nets.
 * Only nets whose pins changed lose their wires. The global router routes
   them incrementally, with the channels south of the staging RAMs at a
   third of their capacity, and the detailed router continues from the
-  released wires. It can rip up a released wire next to a new one, clock
-  wires included, so the clock report judges the core tree afterwards.
+  released wires. The detailed router rips up released wires next to new
+  ones, clock wires included, so the clock report judges the core tree
+  afterwards, and the stage counts the released clock nets whose wires
+  changed. Three ways of holding the trees' wires through the detailed
+  route were tried and dropped (run record *Functional ECO: the
+  corrected-frame counter*): the trees' unchanged nets as special nets
+  with their shapes as special wires kept every tree wire, but the router
+  then kept only the layer's spacing to them, not the trees' doubled
+  spacing, and the core insertion mean rose to 687.6 ps; widening those
+  copies by the extra spacing, or giving the routed nets double spacing
+  on M4 and above, left the router with 5,765 and 1,450 violations.
+* Shift-mode hold of the new bits of the status word's hold register
+  (``held[384]`` to ``held[447]``) is read after the first route, on the
+  extracted wires, in a session of its own for each corner with the
+  shift-mode constraints (``flow/function_shift_hold.tcl``), since the
+  stage itself reads the functional ones; in the first trial flat shift
+  hold was -0.1 ps at SS on ``held[415]``. Where a bit has less than the
+  release's 20 ps shift-hold margin, delay buffers go after the register,
+  as the release's shift-mode stage does for the released bits (the word
+  is held still while pclk takes it, so the delay costs nothing in
+  functional mode); they are routed and the figures are read again, for
+  at most three rounds. The last figures are written to the stage's
+  report ``final_shift_hold.tsv``.
 * After routing, slew, capacitance and setup are judged on the extracted
   wires. Where they miss (routed slews up to 12 % over the estimates, and
   the staging RAM's write data slowed by the router's detours round new

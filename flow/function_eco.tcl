@@ -559,6 +559,38 @@ check_released_places legalization
 # after the signal nets in them lose their wires. Clock nets keep theirs.
 lassign [split $signal_layers -] bottom_layer top_layer
 
+# RELEASED CLOCK WIRES
+# The detailed router moves wires of nets beside those that it routes, the
+# released clock trees' too, which moved the top's core insertion mean from
+# 674.0 to 678.0 ps in the first trial. Three ways of holding the trees'
+# wires were tried, each with the trees' unchanged nets made special for the
+# router, their wires taken off and their shapes copied as special wires:
+# the copies alone (the trees kept every wire, but a special wire keeps only
+# the layer's own spacing, the router laid new wires at the least spacing
+# along them, and the core mean went to 687.6 ps); copies widened across by
+# the trees' extra spacing (5,765 violations left, against released wires
+# and the trees' own vias); and the copies with the routed nets given twice
+# the spacing on M4 and above (1,450 left). None closed or held the mean,
+# so the router keeps its own rule, and the stage counts the released clock
+# nets whose wires it changed.
+proc wire_signature {wire} {
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set signature {}
+    while {[$shapes next $shape]} {
+        lappend signature [$shape isVia] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+    }
+    return $signature
+}
+
+set clock_signatures [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"} {
+        dict set clock_signatures [$net getName] [wire_signature [$net getWire]]
+    }
+}
+
 proc route_touched {round} {
     global block touched report_dir fill_cells bottom_layer top_layer
     set rerouted 0
@@ -609,6 +641,124 @@ proc route_touched {round} {
 
 route_touched 1
 
+# SHIFT HOLD
+# In shift mode the status word's hold register is launched by the div2 leg
+# of scan_clk and taken by the pclk leg, and the ECO's new bits of it missed
+# shift hold by 0.1 ps at the slow corner in flat timing, since the repair
+# above reads the functional constraints only. The release mends its own
+# bits by delay buffers after the register (the shift-mode stage), which
+# cost nothing in functional mode, since the word is held still while pclk
+# takes it; the new bits get the same. Their shift hold is read on the
+# routed, extracted layout in a session of its own with the shift-mode
+# constraints, a buffer is added for each step that it lacks, the buffers
+# are routed, and it is read again.
+set new_register_names [dict create]
+foreach name $new_registers {
+    dict set new_register_names $name 1
+}
+set shift_sources {}
+set shift_cells [dict create]
+foreach pattern $shift_eco_sources {
+    foreach cell [get_cells -quiet $pattern] {
+        set name [get_full_name $cell]
+        if {[dict exists $new_register_names $name] && ![dict exists $shift_cells $name]} {
+            lappend shift_sources $name
+            dict set shift_cells $name $cell
+        }
+    }
+}
+puts "eco: [llength $shift_sources] new registers get their shift hold read"
+set out [open $work/shift_sources.tsv w]
+puts $out [join $shift_sources \n]
+close $out
+
+proc shift_slacks {database spef tag} {
+    global work build_dir
+    set slacks [dict create]
+    foreach corner {slow fast} {
+        set log $build_dir/logs/7_1_function_eco_shift_${tag}_$corner.log
+        set file $work/shift_slacks_${tag}_$corner.tsv
+        exec env SDC_FILE=$::env(ECO_SHIFT_SDC) ECO_CORNER=$corner ECO_DB=$database ECO_SPEF=$spef \
+            ECO_SOURCES=$work/shift_sources.tsv ECO_SLACKS=$file {*}$::env(ECO_PNR) flow/function_shift_hold.tcl \
+            > $log 2>@1
+        set source [open $file]
+        foreach line [split [string trim [read $source]] \n] {
+            lassign [split $line \t] name slack
+            dict lappend slacks $name $slack
+        }
+        close $source
+    }
+    dict for {name pair} $slacks {
+        if {[llength $pair] != 2} {
+            error "eco: shift hold of $name read at [llength $pair] corners"
+        }
+    }
+    if {[dict size $slacks] != [llength $::shift_sources]} {
+        error "eco: [dict size $slacks] shift hold figures for [llength $::shift_sources] registers"
+    }
+    return $slacks
+}
+
+# A BUFx2 gave 10.6 to 18.1 ps of shift hold at SS on the routed ECO (the
+# trial's first round), under the release's 30 ps step for placement.
+set eco_shift_slow_step 10
+set shift_delays 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+    write_db $work/shift_probe.odb
+    set slacks [shift_slacks $work/shift_probe.odb $build_dir/eco.spef $pass]
+    set needs [dict create]
+    dict for {name pair} $slacks {
+        lassign $pair slow fast
+        set count [expr {max(int(ceil(($shift_eco_margin - $slow) / double($eco_shift_slow_step))), \
+            int(ceil(($shift_eco_margin - $fast) / double($divider_delay_step))), 0)}]
+        if {$count > 0} {
+            dict set needs $name [list $count $slow $fast]
+        }
+    }
+    if {[dict size $needs] == 0} {
+        break
+    }
+    if {$pass == 4} {
+        error "eco: shift hold still short after three rounds of delay buffers"
+    }
+    set touched [dict create]
+    global_route -start_incremental
+    remove_fillers
+    set before [instance_names]
+    set added_now 0
+    # The buffers of earlier rounds take the next one ahead of them.
+    foreach inst [$block getInsts] {
+        if {[string match eco_shift_delay* [$inst getName]]} {
+            $inst setDoNotTouch 0
+        }
+    }
+    dict for {name need} $needs {
+        lassign $need count slow fast
+        set output [get_pins -of_objects [dict get $shift_cells $name] -filter "direction == output"]
+        for {set index 0} {$index < $count} {incr index} {
+            set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+            insert_buffer -load_pins $loads -buffer_cell $divider_delay_cell \
+                -buffer_name eco_shift_delay -net_name eco_shift_delay_net
+        }
+        incr added_now $count
+        puts "eco: shift pass $pass, $count delay buffers after $name (shift hold $slow ps slow, $fast ps fast)"
+    }
+    incr shift_delays $added_now
+    # Only the delay buffers move: every earlier cell is locked, and the
+    # nets of the buffers are routed again.
+    set statuses [lock_cells $before 1]
+    legalize_repair $before {} $statuses
+    check_released_places "shift pass $pass"
+    foreach inst [$block getInsts] {
+        if {[string match eco_shift_delay* [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+    route_touched shift$pass
+}
+puts "eco: $shift_delays shift delay buffers in all"
+
+
 # POST-ROUTE REPAIR
 # Routed wires made some slews up to 12 % worse than their estimates, and
 # the router's detours round new wires cost released paths up to 30 ps
@@ -640,6 +790,15 @@ for {set round 2} {$round <= 3} {incr round} {
 }
 
 # REPORTS
+set changed {}
+dict for {name signature} $clock_signatures {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL" || [wire_signature $wire] ne $signature} {
+        lappend changed $name
+    }
+}
+puts "eco: the router changed the wires of [llength $changed] of [dict size $clock_signatures] released clock nets\
+    that the ECO did not touch: [lrange $changed 0 19]"
 if {[check_released_places "the last round"] > 0} {
     error "eco: released cells moved"
 }
@@ -651,5 +810,13 @@ report_clock_figures $report_dir/final_clocks.txt
 report_checks -path_delay max -group_path_count 3 -sort_by_slack -format full_clock_expanded > $report_dir/final_setup.rpt
 report_checks -path_delay min -group_path_count 3 -sort_by_slack -format full_clock_expanded > $report_dir/final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.rpt
+# Shift hold of the new status bits on the extracted wires, for the record.
+set slacks [shift_slacks $build_dir/final.odb $build_dir/final.spef final]
+set out [open $report_dir/final_shift_hold.tsv w]
+puts $out "register\tslow_ps\tfast_ps"
+dict for {name pair} $slacks {
+    puts $out "$name\t[join $pair \t]"
+}
+close $out
 check_setup -verbose > $report_dir/final_check_setup.rpt
 write_flow_checks $report_dir/final_checks.tsv $report_dir/function_eco_route_drc.rpt
