@@ -239,7 +239,7 @@ ECO_PATCH := eco/corrected_counter.patch
 ECO_SOURCES := Makefile ci.mk constraints designs doc eco flow model rtl scripts signoff sim tb tests tools
 ECO_MAKE := $(MAKE) -C $(ECO)/src
 
-.PHONY: eco-src eco eco-top eco-signoff eco-checks
+.PHONY: eco-src eco eco-top eco-signoff eco-release eco-checks
 eco-src:
 	rm -rf $(ECO)/src.new
 	mkdir -p $(ECO)/src.new $(ECO)/build/nrb_top
@@ -297,6 +297,11 @@ eco-top: build/nrb_top/eco/final.done
 # copy's files, and the own checks run in the copy on its build.
 eco-signoff:
 	signoff run signoff/nrb_top_eco.toml -j $(SIGNOFF_JOBS) --record
+
+# The release run of the ECO'd top, after make signoff has recorded its
+# figures (a run can't both record and apply the release bars).
+eco-release:
+	signoff run signoff/nrb_top_eco.toml -j $(SIGNOFF_JOBS) --release
 
 eco-checks:
 	status=0; for check in $(OWN_CHECKS); do \

@@ -2,9 +2,14 @@
 # The checks that every landing must pass, each level at full size. The
 # benches, the ECO's checks and the flow are independent, so they run side
 # by side, and the early and equivalence checks follow the flow.
+# The bench runs set CI's time: each compiles the testbench three times
+# (bench, coverage, mutants), and two functions of the compiled testbench
+# take the compiler about 19 minutes each on one core. The flow takes
+# about 17 minutes on 6 threads, so it gets 3 and the three bench runs 4
+# cores each.
 CI_OUT := build/ci
-CI_JOBS ?= 3
-CI_THREADS ?= 6
+CI_JOBS ?= 4
+CI_THREADS ?= 3
 
 .PHONY: ci ci-steps test-model bench bench-eco ci-layout
 test-model:
