@@ -239,7 +239,7 @@ ECO_PATCH := eco/corrected_counter.patch
 ECO_SOURCES := Makefile ci.mk constraints designs doc eco flow model rtl scripts signoff sim tb tests tools
 ECO_MAKE := $(MAKE) -C $(ECO)/src
 
-.PHONY: eco-src eco eco-top eco-signoff eco-release eco-checks
+.PHONY: eco-src eco eco-top eco-signoff eco-release eco-image eco-checks
 eco-src:
 	rm -rf $(ECO)/src.new
 	mkdir -p $(ECO)/src.new $(ECO)/build/nrb_top
@@ -302,6 +302,14 @@ eco-signoff:
 # figures (a run can't both record and apply the release bars).
 eco-release:
 	signoff run signoff/nrb_top_eco.toml -j $(SIGNOFF_JOBS) --release
+
+# The picture of the ECO'd top. In the copy, final.odb is the ECO's, so the
+# picture is drawn without the copy's rule for it, which would lay the
+# patched design out again from synthesis.
+eco-image: eco
+	cd $(ECO)/src && LEVEL=nrb_top STAGE=final WIDTH=900 $(PICTURE) flow/image.tcl \
+	    > build/nrb_top/logs/final_small_image.log 2>&1
+	cp $(ECO)/build/nrb_top/final_900.png doc/images/nrb_top_eco_small.png
 
 eco-checks:
 	status=0; for check in $(OWN_CHECKS); do \

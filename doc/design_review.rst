@@ -581,12 +581,17 @@ saturation and the resets, or in how fill removal is judged.
        46.6 ps later at FF is expected to miss shift hold by 10 to 20 ps.
      - serious
      - A new flop goes ahead of the register whose clock leaf it shares,
-       so the new link has no clock skew to cover. Hold is still repaired
-       with the functional constraints only.
-     - ECO sign-off ``slack`` in shift mode, flat timing shift FF,
-       ``scan_shift`` (all 36 chains pass). Flat shift hold at SS misses
-       by 0.1 ps on the status word's data path (run record *Functional
-       ECO: the corrected-frame counter*); open
+       so the new link has no clock skew to cover. The first layout still
+       missed flat shift hold at SS by 0.1 ps on the status word's data
+       path (``held[415]`` to ``copy_corrected[31]``), since repair reads
+       the functional constraints only. The stage now reads the new status
+       bits' shift hold on the routed layout with the shift constraints,
+       one corner a session, and adds delay buffers after the registers to
+       the release's 20 ps margin (19 buffers).
+     - Flat timing in shift mode: +7.9 ps at SS, +5.4 ps at FF on commit
+       86648d7's layout; ``scan_shift`` (all 36 chains pass); ECO
+       sign-off ``slack`` in shift mode (run record *Functional ECO: the
+       corrected-frame counter*)
    * - ECO-4
      - New sinks joined the nearest leaf without limit: a BUFx4 leaf went
        from 8 to 24 sinks, a pclk leaf from 22 to 40 with 66 um of new
@@ -602,10 +607,16 @@ saturation and the resets, or in how fill removal is judged.
        touched.
      - moderate
      - The clock report's core window is a gate of the ECO's own checks.
-       The router still moves core clock wires beside new ones, and
-       holding them as special wires was not done.
+       The router still moves core clock wires beside new ones. Holding
+       the trees' wires as special wires through the detailed route was
+       tried three ways and dropped: with plain copies the router kept
+       only the layer's spacing to them and the core mean rose to 687.6
+       ps; widened copies, or double spacing for the routed nets on M4
+       and above, left it 5,765 and 1,450 violations. The stage counts the
+       released clock nets whose wires changed (58 of 739).
      - ``clock_report`` on the ECO'd top: the core mean moved from 674.0
-       to 678.0 ps and fails its window; open
+       to 679.9 ps on commit 86648d7's layout (678.0 on 82e56d3's) and
+       fails its window; open
    * - ECO-6
      - 37 new inputs hung on 13 APB input port nets, each of which had
        one load (its buffer), which moves the port's load and wire.

@@ -4,11 +4,13 @@ Functional ECO: the corrected-frame counter
 This record covers the ECO of release 1.2 (``CHc_CORRECTED``, ECO plan
 *Functional ECO: the corrected-frame counter*) on release 1.1's routed top,
 from the first trials of the ECO stage to the sign-off runs on commit
-82e56d3 and its successors, which changed only records and documents. All
-runs were made on a development build that ``make`` rebuilt from the
-committed files of release 1.1 (the flow reproduced the release: the own
-checks on the rebuilt top gave the release's figures to the tenth of a
-picosecond). A clean ``make signoff`` of the new commit was not run.
+82e56d3, and then the second pass on commit 86648d7 (section *Second
+pass*), which mends the shift-mode hold miss and whose layout went into
+the final sign-off runs. All runs were made on a development build that
+``make`` rebuilt from the committed files of release 1.1 (the flow
+reproduced the release: the own checks on the rebuilt top gave the
+release's figures to the tenth of a picosecond). A clean ``make signoff``
+of the new commits was not run.
 
 The changed cone
 ----------------
@@ -187,6 +189,108 @@ constraints on new nets only, as the release's shift ECO stage does.
 Sign-off's own timing passed shift hold on the same layout, since it reads
 the top with the partitions' views and its own extraction.
 
+Second pass (commit 86648d7)
+----------------------------
+
+Two misses of the first pass were worked on: flat shift hold at SS
+(-0.1 ps) and the top's core insertion mean (678.0 ps against 675).
+
+Shift hold. After the first route the stage now reads the shift-mode hold
+of the 64 new bits of the status word's hold register on the extracted
+layout, in a session of its own for each corner with the shift-mode
+constraints (``flow/function_shift_hold.tcl``). Read on placement
+estimates with both corners in one session, the same bits showed +49 ps
+at SS where flat timing read -0.1 ps: the estimates put the scan legs of
+the div2 and pclk trees closer than routing did. On the extracted layout
+12 bits were under the release's 20 ps shift-hold margin (``held[415]``
+at +0.3 ps, ``held[435]`` at +2.3 ps at SS), and 19 BUFx2 delay buffers
+after those registers, routed, brought every new bit to at least +20.1 ps
+at SS and +22.5 ps at FF (``reports/final_shift_hold.tsv``). A BUFx2 gave
+10.6 to 18.1 ps there, so the stage counts 10 ps a buffer; the release's
+30 ps step for placement under-counted and needed a second round in a
+trial.
+
+The core tree. Three ways of keeping the router off the released clock
+wires were tried, each with every released clock net that the ECO leaves
+unchanged made special through the detailed route, its wire taken off the
+net and its shapes copied as special wires, and the wire put back after
+(the stage compared every such net's shapes afterwards, and all came back
+equal):
+
+==========================================  ================================
+Trial                                       Result
+==========================================  ================================
+Copies alone                                0 violations; core mean 687.6
+                                            ps, partitions' core means up to
+                                            680.3 ps (failed): the router
+                                            keeps only the layer's spacing
+                                            to a special wire, not the
+                                            trees' doubled spacing, so new
+                                            wires ran beside the trees
+                                            (``clknet_0__04678_`` from 25 to
+                                            42 fF)
+Copies widened across by the extra spacing  5,765 violations left after the
+(M3 and above)                              first call, against released
+                                            wires and the trees' own vias
+Copies, and the routed nets given twice     1,450 left; with the trees' own
+the spacing on M4 and above                 rule on every layer, 98,261
+==========================================  ================================
+
+None closed with the core mean held, so the stage routes as in the first
+pass, and now counts the released clock nets whose wires the router
+changed: 58 of the 739 that the ECO did not touch, among them core-tree
+nets (``clknet_leaf_1__04653_``, ``clknet_12_0__f__04653_``).
+
+The stage on commit 86648d7 (``make eco``, 8 threads; the layout step,
+GDS and views took 5 minutes, the patch step about 8 more when it runs):
+
+.. code-block:: text
+
+   eco: 877 cells added, 22 of them fanout buffers, 838 fill cells under them removed
+   eco: 203 flops stitched into the chains
+   eco: repair added 203 cells
+   eco: round 1, detailed route call 1 left 0 violations
+   eco: 19 shift delay buffers in all
+   eco: post-route repair added 96 cells
+   eco: 0 slew and capacitance misses after routing, worst setup slack 9.38787841796875 ps
+   eco: post-route repair added 6 cells
+   eco: round 3, detailed route call 1 left 0 violations
+   eco: the router changed the wires of 58 of 739 released clock nets that the ECO did not touch
+   eco: after the last round, 0 released cells moved
+
+Before and after, with the stage's report, the clock report and flat
+timing (own checks in the ECO's copy):
+
+==================================  ===============  ===============  ===============
+Figure                              Release 1.1      82e56d3          86648d7
+==================================  ===============  ===============  ===============
+Cells                               23,292           24,468           24,493
+Cell area                           3,224.5 um2      3,392.0 um2      3,394.0 um2
+Setup, core_clk (stage)             +26.2 ps         +15.4 ps         +15.6 ps
+Setup, div2_clk (stage)             +87.7 ps         +81.5 ps         +74.8 ps
+Hold, worst (stage)                 +17.6 ps         +17.3 ps         +17.3 ps
+Top core insertion mean (675 edge)  674.0 ps         678.0 ps         679.9 ps
+Partitions' core insertion means    664.8-669.1 ps   not read         666.2-670.5 ps
+Top div2 insertion mean             752.8 ps         759.3 ps         759.4 ps
+Crossing spread, top                71.3 ps          78.4 ps          78.4 ps
+Crossing spread, each partition     78.9 ps          79.1 ps          79.1 ps
+Core skew in a partition            57.5 ps          58.8 ps          58.8 ps
+Core skew across levels             61.8 ps          60.2 ps          63.1 ps
+Flat func SS setup, hold            +23.2, +32.3 ps  +15.4, +32.8 ps  +15.6, +32.8 ps
+Flat func FF hold                   +2.5 ps          +3.6 ps          +3.2 ps
+Flat shift SS hold                  +25.1 ps         -0.1 ps          +7.9 ps
+Flat shift FF hold                  +5.5 ps          +6.1 ps          +5.4 ps
+==================================  ===============  ===============  ===============
+
+The cells added are 877 of the patch (22 fanout buffers among them), 19
+shift delay buffers, 203 of repair and 102 of the post-route rounds. The
+worst core path is again the staging RAM's write data (``u_stage3``).
+Every own check on the ECO'd top passed except the clock report: scan
+shift (all 36 chains), reset checks on RTL and routed netlist, layout
+metrics, equivalence and flat timing. The clock report fails on the top's
+core insertion mean alone (679.9 ps), which the change request forbids to
+move.
+
 Sign-off
 --------
 
@@ -226,20 +330,98 @@ shift SS, hold     +21.1 ps       +1.9 ps
 shift FF, hold     +16.6 ps       +13.2 ps
 =================  =============  =============
 
+Sign-off of the second pass
+---------------------------
+
+On the development build of commit 86648d7:
+
+* The released top, ``signoff run signoff/nrb_top.toml -j 6 --record``:
+  SIGNOFF PASS, 29 checks passed, with release 1.1's figures (setup
+  +26.1 ps, hold +16.6 ps, 378.37 mW); the recorded figures did not
+  change.
+* The ECO'd top's figures, ``signoff run signoff/nrb_top_eco.toml
+  --record --only`` with the checks that give them (lock, design, size,
+  placement, routing, slack, corners, parasitics, exceptions, constrained,
+  sdc, bench, power): 13 passed, and the rows of ``nrb_top_eco`` in
+  ``runs/signoff.csv`` were written. A run can't both record and apply
+  the release bars, so this run came first.
+* The ECO'd top, ``signoff run signoff/nrb_top_eco.toml --release -j 9``,
+  beside it: SIGNOFF PASS, 31 checks passed, the record compared and the release
+  bars applied; it took 7,296 s.
+
+.. code-block:: text
+
+   nrb_top_eco, signoff run --release -j 9 (86648d7):
+   PASS  frozen       5 of 5 items passed, 210 s
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  gatesim      24 of 24 items passed, 4682 s
+   PASS  mutants      2 of 2 items passed, 6255 s
+   PASS  drc          3 of 3 items passed, 7296 s
+           note: the deck ran on 335 of the die's 1675 windows; --seed draws others
+   PASS  goals        8 of 8 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS nrb_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+   nrb_top, signoff run --record -j 6 (same build):
+   SIGNOFF PASS nrb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures of the ECO'd top against the released one, from those runs:
+
+=====================  ============  ============
+Figure                 Release 1.1   ECO'd top
+=====================  ============  ============
+Setup, func SS         +26.1 ps      +21.8 ps
+Hold, worst            +16.6 ps      +13.2 ps
+Hold, shift SS         +21.1 ps      +15.2 ps
+Power, workload at TT  378.37 mW     378.41 mW
+Cell area              3,021.8 um2   3,191.3 um2
+Wire length            333,785 um    380,138 um
+Synthesis cells        8,647         9,224
+Timed endpoints        15,480        16,292
+=====================  ============  ============
+
+The goals (``goals``, 8 of 8 passed): cells moved 0, removed 0, resized
+0, cells added 1,201 (at most 1,400), rerouted nets 3,379 (at most
+4,000). Mutants on the ECO'd design: 28 of 30 caught and 20 of 20 in
+control logic (survivors 22 and 24, as in release 1.1); coverage 99.79 %
+of lines and 98.37 % of branches. DRC ran on 335 of the die's 1,675
+windows, as sign-off draws them.
+
+The first start of these runs judged a wrong layout: drawing the picture
+with the copy's own rule for it (``make build/nrb_top/final_900.png`` in
+the ECO's copy) laid the patched design out again from synthesis through
+the release flow and wrote its ``final`` files over the ECO's. The
+``frozen`` check of that start failed (270 pins moved, 23,288 cells
+changed), and it was stopped. The ECO's build folder was removed and
+``make eco`` run again from nothing; the stage gave the same figures
+(24,493 cells, setup +15.6 ps, 19 shift delay buffers, 58 clock nets
+changed), and the own checks, the picture and the sign-off runs above were
+made on that layout. ``make eco-image`` now draws the picture without that
+rule.
+
 What failed or went unchecked
 -----------------------------
 
-* The top's core insertion mean, 678.0 ps against 675 ps: failed, cause
-  and fix above.
-* Flat timing, shift hold at SS, -0.1 ps: failed, cause and fix above.
-* Both top sign-off runs were stopped before their verdicts (above). A
-  clean ``make signoff`` of the committed ECO was not run, so the run that
-  rebuilds release 1.1, makes the ECO and signs off both tops side by side
-  from one clone is not recorded. ``signoff run --release`` on the ECO'd
-  top was not run.
+* The top's core insertion mean: 679.9 ps on commit 86648d7's layout
+  (678.0 ps on 82e56d3's) against 675 ps, failed. No core-tree cell,
+  sink or buffer changed; the router changed the wires of 58 released
+  clock nets, and new wires run beside the trees. The three ways of
+  holding the trees' wires that were tried (section *Second pass*) did
+  not serve; what is left untried is keeping new wires away from the
+  trees by a global-route blockage along them, or routing the changed
+  nets in a scratch database and splicing their wires in.
+* Flat shift hold at SS, -0.1 ps on 82e56d3's layout: mended on
+  86648d7's (+7.9 ps).
+* The first pass's top sign-off runs were stopped before their verdicts.
+  A clean ``make signoff`` of the committed ECO from one clone was not
+  run; its steps were run one by one on the development build (above).
 * The saturation at 0xFFFF rests on one long simulation outside the bench
   list.
-* CI's time with the parallel steps has not been measured.
+* CI: the landing of c7afc2a took 8,546 s with the parallel steps, bound
+  by the testbench's compile (README, *Building and testing*); the new
+  schedule has not been timed.
 * The patch step's reuse of released nets rests on signatures, not a proof
   (review finding ECO-9); the equivalence checks of the ECO'd netlist
   cover it after the layout.

@@ -48,3 +48,5 @@ make_signoff_5746ff9,nrb_chan,route,,23.2,,11.9,,0,10549.0,62.44,22.18,25_clean_
 make_signoff_5746ff9,nrb_top,route,,26.1,,16.6,,0,3021.8,,0.46,25_clean_signoff_5746ff9.rst
 flat_5746ff9,nrb_top,route,,23.2,,2.5,,,,,,25_clean_signoff_5746ff9.rst
 eco_82e56d3,nrb_top,eco,24468,15.4,0.0,17.3,,0,3392.0,61.65,,26_functional_eco.rst
+eco_86648d7,nrb_top,eco,24493,15.6,0.0,17.3,,0,3394.0,61.66,0.45,26_functional_eco.rst
+signoff_release_eco_86648d7,nrb_top,signoff,,21.8,,13.2,,0,3191.3,,,26_functional_eco.rst

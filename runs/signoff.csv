@@ -36,3 +36,22 @@ nrb_top,setup_slack_ns,0.026066
 nrb_top,synth_cells,8647
 nrb_top,timed_endpoints,15480
 nrb_top,wire_length_um,333785
+nrb_top_eco,bench_channel_interval_cycles,1024
+nrb_top_eco,bench_diemix_interval_cycles,1024
+nrb_top_eco,bench_failure_interval_cycles,1325
+nrb_top_eco,bench_workload_iterations,12
+nrb_top_eco,bench_worstorder_interval_cycles,1024
+nrb_top_eco,cell_area_um2,3191.3
+nrb_top_eco,core_area_um2,162934
+nrb_top_eco,die_area_um2,164896
+nrb_top_eco,excepted_endpoints,3210
+nrb_top_eco,exceptions,24
+nrb_top_eco,hold_slack_ns,0.01316
+nrb_top_eco,max_delays_ns,12.1277
+nrb_top_eco,multicycles,10
+nrb_top_eco,period_ns,0.70922
+nrb_top_eco,power_mw,378.414
+nrb_top_eco,setup_slack_ns,0.021778
+nrb_top_eco,synth_cells,9224
+nrb_top_eco,timed_endpoints,16292
+nrb_top_eco,wire_length_um,380138
