@@ -420,8 +420,9 @@ What failed or went unchecked
 * The saturation at 0xFFFF rests on one long simulation outside the bench
   list.
 * CI: the landing of c7afc2a took 8,546 s with the parallel steps, bound
-  by the testbench's compile (README, *Building and testing*); the new
-  schedule has not been timed.
+  by the testbench's compile (README, *Building and testing*); with the
+  bench runs on 4 cores each and the flow on 3, the landing of 4f6947f
+  took 5,184 s, still above the aim of 30 minutes.
 * The patch step's reuse of released nets rests on signatures, not a proof
   (review finding ECO-9); the equivalence checks of the ECO'd netlist
   cover it after the layout.
