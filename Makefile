@@ -201,12 +201,22 @@ handoff: gds views $(TOP_VIEWS)
 ci-flow: route check-floorplan $(foreach level,$(LEVELS),check-route-$(level))
 
 # Every level rebuilt from a clean tree to GDS, then sign-off and the
-# project's own checks. The partition is judged before the top, whose
+# project's own checks. The partition is judged before the tops, whose
 # sign-off needs the partition's own pass on the same GDS, and each run's
-# figures are recorded in runs/signoff.csv. Every step runs, and the target
-# fails if any of them fails.
+# figures are recorded in runs/signoff.csv. The ECO'd top is judged with
+# the release bars, which compare its figures with the recorded ones, so
+# its figures are recorded first, beside the partition's run, by the checks
+# that give them (a run can't record and apply the release bars at once).
+# The released top's sign-off and the ECO'd top's release run go side by
+# side, the own checks of the ECO'd top beside them (they read the ECO's own
+# extraction), and those of the released top after its sign-off, whose
+# extraction they read. Every step runs, and the target fails if any of
+# them fails.
 OWN_CHECKS := scan-shift reset-xcheck reset-xcheck-netlist equiv layout-metrics flat-timing clock-report
 SIGNOFF_JOBS ?= 8
+# The checks that give the ECO'd top's recorded figures.
+ECO_RECORD_CHECKS := lock,design,size,placement,routing,slack,corners,parasitics,exceptions,constrained,sdc,bench,power
+RECORD_JOBS ?= 6
 # The released and the ECO'd top are judged side by side.
 TOP_JOBS ?= 7
 
@@ -216,17 +226,22 @@ signoff:
 	$(MAKE) eco
 	status=0; \
 	$(MAKE) check-floorplan $(foreach level,$(LEVELS),check-route-$(level)) || status=1; \
+	signoff run signoff/nrb_top_eco.toml --record --only $(ECO_RECORD_CHECKS) -j $(RECORD_JOBS) \
+	    --out build/signoff/nrb_top_eco.record > build/signoff_nrb_top_eco_record.log 2>&1 & recorded=$$!; \
 	signoff run signoff/nrb_chan.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	wait $$recorded || status=1; \
+	tail -1 build/signoff_nrb_top_eco_record.log; \
 	signoff run signoff/nrb_top.toml -j $(TOP_JOBS) --record > build/signoff_nrb_top.log 2>&1 & released=$$!; \
-	signoff run signoff/nrb_top_eco.toml -j $(TOP_JOBS) --record > build/signoff_nrb_top_eco.log 2>&1 & patched=$$!; \
-	wait $$released || status=1; wait $$patched || status=1; \
-	cat build/signoff_nrb_top.log build/signoff_nrb_top_eco.log; \
+	signoff run signoff/nrb_top_eco.toml -j $(TOP_JOBS) --release > build/signoff_nrb_top_eco.log 2>&1 & patched=$$!; \
+	THREADS=1 $(MAKE) eco-checks > build/eco_checks.log 2>&1 & eco_checks=$$!; \
+	wait $$released || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
-	for check in $(OWN_CHECKS); do \
-	    $(ECO_MAKE) $$check || { echo "own check failed on the ECO'd top: $$check"; status=1; }; \
-	done; exit $$status
+	wait $$eco_checks || status=1; cat build/eco_checks.log; \
+	wait $$patched || status=1; \
+	cat build/signoff_nrb_top.log build/signoff_nrb_top_eco.log; \
+	exit $$status
 
 # FUNCTIONAL ECO
 # Release 1.1's routed top is the start of the ECO, and the patch in eco/
@@ -276,7 +291,7 @@ build/nrb_top/eco/patch.tsv: build/nrb_top/stamps/eco_patch
 
 build/nrb_top/stamps/function_eco: build/nrb_top/release.odb build/nrb_top/release.v build/nrb_top/eco/patch.tsv \
 	    $(nrb_top_sdc) $(nrb_top_shift_sdc) $(FLOW_COMMON) flow/nrb_top/level.tcl flow/function_eco.tcl \
-	    flow/eco_place.py flow/function_shift_hold.tcl flow/scan.tcl $(PNR_FILES) FORCE
+	    flow/eco_place.py flow/function_shift_hold.tcl flow/wire_ops.tcl flow/scan.tcl $(PNR_FILES) FORCE
 	$(call write_stamp,)
 
 build/nrb_top/eco/final.done: build/nrb_top/stamps/function_eco
@@ -376,6 +391,12 @@ flat-timing: flat-estimates
 
 clock-report: flat-estimates
 	$(PNR) scripts/clock_report.tcl
+
+# The functional ECO's copy of routed wires, on the routed top's clock
+# nets, with one bad copy that it must tell apart.
+.PHONY: wire-ops-test
+wire-ops-test: build/nrb_top/5_2_route.odb
+	$(PNR) tests/wire_ops_roundtrip.tcl
 
 # The clock report run once on a copy of the routed top with one register's
 # clock pin tied low: it must fail and name that register.

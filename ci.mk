@@ -27,7 +27,7 @@ bench-eco: eco-src
 
 ci-layout:
 	$(MAKE) THREADS=$(CI_THREADS) ci-flow
-	$(MAKE) THREADS=$(CI_THREADS) early equiv
+	$(MAKE) THREADS=$(CI_THREADS) early equiv wire-ops-test
 
 ci-steps: test-model bench bench-eco ci-layout
 

@@ -571,24 +571,29 @@ lassign [split $signal_layers -] bottom_layer top_layer
 # the trees' extra spacing (5,765 violations left, against released wires
 # and the trees' own vias); and the copies with the routed nets given twice
 # the spacing on M4 and above (1,450 left). None closed or held the mean,
-# so the router keeps its own rule, and the stage counts the released clock
-# nets whose wires it changed.
-proc wire_signature {wire} {
-    set shape [odb::dbShape]
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin $wire
-    set signature {}
-    while {[$shapes next $shape]} {
-        lappend signature [$shape isVia] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-    }
-    return $signature
-}
+# so the routes below keep the router's own rule, in which new wires keep
+# the trees' doubled spacing, and the released clock wires that the router
+# changed are put back after the last of them (RELEASED CLOCK WIRES AGAIN).
+source flow/wire_ops.tcl
 
 set clock_signatures [dict create]
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"} {
         dict set clock_signatures [$net getName] [wire_signature [$net getWire]]
     }
+}
+
+# A copy of each such net's released wire, as the wire decoder reads it,
+# for the restore after the last route (RELEASED CLOCK WIRES AGAIN).
+set clock_copies [dict create]
+proc pin_names {net} {
+    return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+}
+set clock_pins [dict create]
+dict for {name signature} $clock_signatures {
+    set net [$block findNet $name]
+    dict set clock_copies $name [wire_ops [$net getWire]]
+    dict set clock_pins $name [pin_names $net]
 }
 
 proc route_touched {round} {
@@ -612,19 +617,56 @@ proc route_touched {round} {
     check_placement -verbose
     check_released_places "fill $round"
     global_route -end_incremental -congestion_report_file $report_dir/function_eco_congestion_$round.rpt
+    detail_route_repair $round
+    global_connect
+    extract_both
+}
+
+# A detailed route that stops with violations left is run again, after the
+# signal nets in them lose their wires. With blockages_only set, a violation
+# between blockages and special nets alone is not counted: the restore's
+# blockages lie beside the held clock wires, which are special then, and
+# the route after the blockages are taken away is judged in full.
+proc detail_route_repair {round {blockages_only 0}} {
+    global block touched report_dir bottom_layer top_layer
     for {set call 1} {$call <= 4} {incr call} {
         detailed_route -output_drc $report_dir/function_eco_route_drc.rpt -bottom_routing_layer $bottom_layer \
             -top_routing_layer $top_layer -verbose 1
         set source [open $report_dir/function_eco_route_drc.rpt]
         set text [read $source]
         close $source
-        set violations [regexp -all -line {^violation type:} $text]
-        puts "eco: round $round, detailed route call $call left $violations violations"
+        set violations 0
+        set ignored 0
+        set nets {}
+        foreach item [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+            if {![regexp -line {^\s*srcs:(.*)$} $item -> sources]} {
+                error "eco: a violation without sources in the router's report: [string range $item 0 80]"
+            }
+            set own 1
+            foreach source $sources {
+                if {[string match net:* $source]} {
+                    set net [$block findNet [string range $source 4 end]]
+                    if {$net eq "NULL" || ![$net isSpecial]} {
+                        set own 0
+                    }
+                } elseif {![string match obstruction:* $source]} {
+                    set own 0
+                }
+            }
+            if {$blockages_only && $own} {
+                incr ignored
+                continue
+            }
+            incr violations
+            lappend nets {*}[regexp -all -inline {net:[^ \n]+} $item]
+        }
+        puts "eco: round $round, detailed route call $call left $violations violations\
+            ([expr {$blockages_only ? "$ignored between blockages and special nets alone not counted" : "all counted"}])"
         if {$violations == 0} {
             break
         }
         set ripped 0
-        foreach item [lsort -unique [regexp -all -inline {net:[^ \n]+} $text]] {
+        foreach item [lsort -unique $nets] {
             set net [$block findNet [string range $item 4 end]]
             if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
                 continue
@@ -635,8 +677,9 @@ proc route_touched {round} {
         }
         puts "eco: $ripped nets in violations routed again"
     }
-    global_connect
-    extract_both
+    if {$violations > 0} {
+        error "eco: round $round, $violations routing violations left after four calls"
+    }
 }
 
 route_touched 1
@@ -789,16 +832,221 @@ for {set round 2} {$round <= 3} {incr round} {
     route_touched $round
 }
 
-# REPORTS
-set changed {}
-dict for {name signature} $clock_signatures {
-    set wire [[$block findNet $name] getWire]
-    if {$wire eq "NULL" || [wire_signature $wire] ne $signature} {
-        lappend changed $name
+# RELEASED CLOCK WIRES AGAIN
+# On commit 86648d7's layout the router had changed the wires of 58 released
+# clock nets, 6 of them in the core tree, and the top's core insertion mean
+# read 679.9 ps against the release's 674.0: a detour of four vias round a
+# new via on the M6 wire of clknet_2_0__f__04653_, above every core sink,
+# cost 3.2 ps, and trunk_net5996 took 2.0 um more and new wires beside it.
+# Each changed net gets its released wire back. Then every released clock
+# net that the ECO did not touch is held for one more detailed route as a
+# special net, its wire taken off and its shapes copied as special wires,
+# so that the router moves only the signal wires that now conflict with
+# them; after it, each net gets its wire again and loses the copies.
+proc changed_clock_nets {} {
+    global block clock_signatures
+    set changed {}
+    dict for {name signature} $clock_signatures {
+        set wire [[$block findNet $name] getWire]
+        if {$wire eq "NULL" || [wire_signature $wire] ne $signature} {
+            lappend changed $name
+        }
+    }
+    return $changed
+}
+
+# A via's shape is its box; the via's own box, from its origin, gives where
+# it stands.
+proc via_origin {shape via} {
+    set box [$via getBBox]
+    return [list [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}]]
+}
+
+proc hold_as_special {net} {
+    set wire [$net getWire]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            lassign [via_origin $shape $via] x y
+            odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+    }
+    odb::dbWire_destroy $wire
+    $net setSpecial
+}
+
+# Restored wires alone held the core mean at 679.1 ps: the new wires beside
+# the trees add the capacitance. On clknet_2_0__f__04653_'s M6 wire the
+# release has neighbours three tracks away or more, save 3 um two tracks
+# away; the ECO laid 20 um of new wire on the next track and 49 um two
+# tracks away, and its capacitance rose from 20.1 to 22.6 fF. So for the
+# restore's route the trees' wires on M4 and above, of at least
+# clock_keepout_length, get a blockage over the two tracks on either side,
+# and the router moves the wires there out to the third track, as in the
+# release. A blockage counts at the layer's least width for spacing, and
+# ends a least spacing short of a wire three tracks away. The wires so kept
+# are the core tree's, clock gates' branches included, the div2 tree's
+# trunk above its clock gates, and the branch of the status word's hold
+# register below its clock gate. With the core tree's alone, the core mean
+# came back to the release's, but the div2 trunk kept 9 ps of the same
+# (clknet_2_0__f__04663_ from 8.2 to 11.6 fF; setup of
+# u_stage1/link_data[18] to the staging RAM fell to 7.6 ps, and the top's
+# crossing spread rose to 80.7 ps). With the div2 trunk's too, the hold
+# register's branch kept 22 ps (clknet_0__04679_ from 25.7 to 32.7 fF),
+# and the latest div2 sink, held[398], put the div2 skew across levels at
+# 125.9 ps against 120. With blockages beside every released
+# clock wire, 1,679 violations were left after the first call and 172
+# after the third, and it was stopped.
+proc clock_family {net through_gates} {
+    set seen [dict create]
+    set queue [list $net]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[$iterm getIoType] ne "INPUT" || !([regexp {^(BUFx|INVx|CKINV|HB)} $master]
+                    || ($through_gates && [string match ICG* $master]) || [string match *u_core_mux* [$inst getName]])} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return [dict keys $seen]
+}
+
+proc output_net {name} {
+    global block
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return [$iterm getNet]
+        }
+    }
+    error "eco: no output net on $name"
+}
+
+set clock_keepout_length 2.0           ;# um
+proc clock_keepouts {names} {
+    global block dbu clock_keepout_length
+    set blockages {}
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    foreach name $names {
+        set wire [[$block findNet $name] getWire]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                continue
+            }
+            set layer [$shape getTechLayer]
+            if {[$layer getRoutingLevel] < 4} {
+                continue
+            }
+            set dx [expr {[$shape xMax] - [$shape xMin]}]
+            set dy [expr {[$shape yMax] - [$shape yMin]}]
+            if {max($dx, $dy) < $clock_keepout_length * $dbu} {
+                continue
+            }
+            # A band on either side, from a least spacing off the wire's
+            # edge to a least spacing short of the third track, and ended a
+            # track short of the wire's ends, so that the wire's own ends,
+            # corners and vias stay clear of it.
+            set pitch [$layer getPitch]
+            set width [$layer getWidth]
+            set spacing [expr {$pitch - $width}]
+            set near [expr {$width / 2 + $spacing}]
+            set far [expr {2 * $pitch + $width / 2}]
+            if {$dx >= $dy} {
+                set center [expr {([$shape yMin] + [$shape yMax]) / 2}]
+                set low [expr {[$shape xMin] + $pitch}]
+                set high [expr {[$shape xMax] - $pitch}]
+                set boxes [list [list $low [expr {$center + $near}] $high [expr {$center + $far}]] \
+                    [list $low [expr {$center - $far}] $high [expr {$center - $near}]]]
+            } else {
+                set center [expr {([$shape xMin] + [$shape xMax]) / 2}]
+                set low [expr {[$shape yMin] + $pitch}]
+                set high [expr {[$shape yMax] - $pitch}]
+                set boxes [list [list [expr {$center + $near}] $low [expr {$center + $far}] $high] \
+                    [list [expr {$center - $far}] $low [expr {$center - $near}] $high]]
+            }
+            foreach box $boxes {
+                set blockage [odb::dbObstruction_create $block $layer {*}$box]
+                $blockage setEffectiveWidth $width
+                lappend blockages $blockage
+            }
+        }
+    }
+    return $blockages
+}
+
+set changed_before [changed_clock_nets]
+puts "eco: the router changed the wires of [llength $changed_before] of [dict size $clock_signatures] released\
+    clock nets that the ECO did not touch: $changed_before"
+dict for {name pins} $clock_pins {
+    if {[pin_names [$block findNet $name]] ne $pins} {
+        error "eco: the pins of released clock net $name changed, and its released wire can't be put back"
     }
 }
-puts "eco: the router changed the wires of [llength $changed] of [dict size $clock_signatures] released clock nets\
-    that the ECO did not touch: [lrange $changed 0 19]"
+foreach name $changed_before {
+    write_wire_ops [$block findNet $name] [dict get $clock_copies $name]
+}
+if {[llength [changed_clock_nets]] > 0} {
+    error "eco: the copies of the released clock wires differ from the release"
+}
+set kept_names {}
+foreach name [concat [clock_family [[$block findBTerm core_clk] getNet] 1] \
+        [clock_family [output_net u_clkgen/u_divider/u_div2_mux/u_mux] 0] \
+        [clock_family [output_net u_apb/u_status_xfer/u_held_gate/u_icg] 1]] {
+    if {[dict exists $clock_signatures $name] && $name ni $kept_names} {
+        lappend kept_names $name
+    }
+}
+set keepouts [clock_keepouts $kept_names]
+puts "eco: [llength $keepouts] blockages beside [llength $kept_names] released nets of the core tree, the div2\
+    trunk and the hold register's branch for the restore's route"
+dict for {name signature} $clock_signatures {
+    hold_as_special [$block findNet $name]
+}
+puts "eco: [dict size $clock_signatures] released clock nets held as special nets, [llength $changed_before]\
+    of them with their released wires put back"
+detail_route_repair restore 1
+foreach blockage $keepouts {
+    odb::dbObstruction_destroy $blockage
+}
+detail_route_repair restored
+dict for {name ops} $clock_copies {
+    set net [$block findNet $name]
+    $net destroySWires
+    $net clearSpecial
+    write_wire_ops $net $ops
+}
+global_connect
+extract_both
+
+# REPORTS
+set changed [changed_clock_nets]
+puts "eco: after the restore, [llength $changed] of [dict size $clock_signatures] released clock nets that the ECO\
+    did not touch differ from the release: [lrange $changed 0 19]"
+if {[llength $changed] > 0} {
+    error "eco: released clock wires differ after the restore"
+}
 if {[check_released_places "the last round"] > 0} {
     error "eco: released cells moved"
 }
