@@ -715,14 +715,18 @@ set out [open $work/shift_sources.tsv w]
 puts $out [join $shift_sources \n]
 close $out
 
-proc shift_slacks {database spef tag} {
+proc shift_slacks {database spef tag {sources_file ""} {count ""}} {
     global work build_dir
+    if {$sources_file eq ""} {
+        set sources_file $work/shift_sources.tsv
+        set count [llength $::shift_sources]
+    }
     set slacks [dict create]
     foreach corner {slow fast} {
         set log $build_dir/logs/7_1_function_eco_shift_${tag}_$corner.log
         set file $work/shift_slacks_${tag}_$corner.tsv
         exec env SDC_FILE=$::env(ECO_SHIFT_SDC) ECO_CORNER=$corner ECO_DB=$database ECO_SPEF=$spef \
-            ECO_SOURCES=$work/shift_sources.tsv ECO_SLACKS=$file {*}$::env(ECO_PNR) flow/function_shift_hold.tcl \
+            ECO_SOURCES=$sources_file ECO_SLACKS=$file {*}$::env(ECO_PNR) flow/function_shift_hold.tcl \
             > $log 2>@1
         set source [open $file]
         foreach line [split [string trim [read $source]] \n] {
@@ -736,8 +740,8 @@ proc shift_slacks {database spef tag} {
             error "eco: shift hold of $name read at [llength $pair] corners"
         }
     }
-    if {[dict size $slacks] != [llength $::shift_sources]} {
-        error "eco: [dict size $slacks] shift hold figures for [llength $::shift_sources] registers"
+    if {[dict size $slacks] != $count} {
+        error "eco: [dict size $slacks] shift hold figures for $count registers"
     }
     return $slacks
 }
@@ -746,59 +750,90 @@ proc shift_slacks {database spef tag} {
 # trial's first round), under the release's 30 ps step for placement.
 set eco_shift_slow_step 10
 set shift_delays 0
-for {set pass 1} {$pass <= 4} {incr pass} {
-    write_db $work/shift_probe.odb
-    set slacks [shift_slacks $work/shift_probe.odb $build_dir/eco.spef $pass]
-    set needs [dict create]
-    dict for {name pair} $slacks {
-        lassign $pair slow fast
-        set count [expr {max(int(ceil(($shift_eco_margin - $slow) / double($eco_shift_slow_step))), \
-            int(ceil(($shift_eco_margin - $fast) / double($divider_delay_step))), 0)}]
-        if {$count > 0} {
-            dict set needs $name [list $count $slow $fast]
+# Delay buffers after each source register whose shift hold is under the
+# margin, for at most three rounds; with restore set, the released clock
+# wires are put back after each round's route.
+proc mend_shift_hold {sources cells margin tag restore} {
+    global work build_dir block touched eco_shift_slow_step divider_delay_step divider_delay_cell shift_delays
+    set sources_file $work/shift_sources_$tag.tsv
+    set out [open $sources_file w]
+    puts $out [join $sources \n]
+    close $out
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        write_db $work/shift_probe.odb
+        set slacks [shift_slacks $work/shift_probe.odb $build_dir/eco.spef $tag$pass $sources_file [llength $sources]]
+        set needs [dict create]
+        dict for {name pair} $slacks {
+            lassign $pair slow fast
+            set count [expr {max(int(ceil(($margin - $slow) / double($eco_shift_slow_step))), \
+                int(ceil(($margin - $fast) / double($divider_delay_step))), 0)}]
+            if {$count > 0} {
+                dict set needs $name [list $count $slow $fast]
+            }
+        }
+        if {[dict size $needs] == 0} {
+            break
+        }
+        if {$pass == 4} {
+            error "eco: shift hold still short after three rounds of delay buffers"
+        }
+        set touched [dict create]
+        global_route -start_incremental
+        remove_fillers
+        set before [instance_names]
+        # Every earlier cell is locked before the buffers go in, since the
+        # insertion legalizes round them: unlocked, it moved three released
+        # cells beside released bits by a site.
+        set statuses [lock_cells $before 1]
+        set added_now 0
+        # The buffers of earlier rounds take the next one ahead of them.
+        foreach inst [$block getInsts] {
+            if {[string match eco_shift_delay* [$inst getName]]} {
+                $inst setDoNotTouch 0
+            }
+        }
+        dict for {name need} $needs {
+            lassign $need count slow fast
+            set output [get_pins -of_objects [dict get $cells $name] -filter "direction == output"]
+            for {set index 0} {$index < $count} {incr index} {
+                set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+                # A released bit's load may be the release's own dont_touch
+                # delay buffer, which keeps its cell and only takes the new
+                # buffer's net.
+                set held {}
+                foreach load $loads {
+                    set inst [$block findInst [get_full_name [get_cells -of_objects $load]]]
+                    if {$inst ne "NULL" && [$inst isDoNotTouch]} {
+                        $inst setDoNotTouch 0
+                        lappend held $inst
+                    }
+                }
+                insert_buffer -load_pins $loads -buffer_cell $divider_delay_cell \
+                    -buffer_name eco_shift_delay -net_name eco_shift_delay_net
+                foreach inst $held {
+                    $inst setDoNotTouch 1
+                }
+            }
+            incr added_now $count
+            puts "eco: shift $tag pass $pass, $count delay buffers after $name (shift hold $slow ps slow, $fast ps fast)"
+        }
+        incr shift_delays $added_now
+        # Only the delay buffers move, and their nets are routed again.
+        legalize_repair $before {} $statuses
+        check_released_places "shift $tag pass $pass"
+        foreach inst [$block getInsts] {
+            if {[string match eco_shift_delay* [$inst getName]]} {
+                $inst setDoNotTouch 1
+            }
+        }
+        route_touched shift$tag$pass
+        if {$restore} {
+            restore_clock_wires shift$tag$pass
         }
     }
-    if {[dict size $needs] == 0} {
-        break
-    }
-    if {$pass == 4} {
-        error "eco: shift hold still short after three rounds of delay buffers"
-    }
-    set touched [dict create]
-    global_route -start_incremental
-    remove_fillers
-    set before [instance_names]
-    set added_now 0
-    # The buffers of earlier rounds take the next one ahead of them.
-    foreach inst [$block getInsts] {
-        if {[string match eco_shift_delay* [$inst getName]]} {
-            $inst setDoNotTouch 0
-        }
-    }
-    dict for {name need} $needs {
-        lassign $need count slow fast
-        set output [get_pins -of_objects [dict get $shift_cells $name] -filter "direction == output"]
-        for {set index 0} {$index < $count} {incr index} {
-            set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
-            insert_buffer -load_pins $loads -buffer_cell $divider_delay_cell \
-                -buffer_name eco_shift_delay -net_name eco_shift_delay_net
-        }
-        incr added_now $count
-        puts "eco: shift pass $pass, $count delay buffers after $name (shift hold $slow ps slow, $fast ps fast)"
-    }
-    incr shift_delays $added_now
-    # Only the delay buffers move: every earlier cell is locked, and the
-    # nets of the buffers are routed again.
-    set statuses [lock_cells $before 1]
-    legalize_repair $before {} $statuses
-    check_released_places "shift pass $pass"
-    foreach inst [$block getInsts] {
-        if {[string match eco_shift_delay* [$inst getName]]} {
-            $inst setDoNotTouch 1
-        }
-    }
-    route_touched shift$pass
+    return $slacks
 }
+mend_shift_hold $shift_sources $shift_cells $shift_eco_margin "" 0
 puts "eco: $shift_delays shift delay buffers in all"
 
 
@@ -996,20 +1031,6 @@ proc clock_keepouts {names} {
     return $blockages
 }
 
-set changed_before [changed_clock_nets]
-puts "eco: the router changed the wires of [llength $changed_before] of [dict size $clock_signatures] released\
-    clock nets that the ECO did not touch: $changed_before"
-dict for {name pins} $clock_pins {
-    if {[pin_names [$block findNet $name]] ne $pins} {
-        error "eco: the pins of released clock net $name changed, and its released wire can't be put back"
-    }
-}
-foreach name $changed_before {
-    write_wire_ops [$block findNet $name] [dict get $clock_copies $name]
-}
-if {[llength [changed_clock_nets]] > 0} {
-    error "eco: the copies of the released clock wires differ from the release"
-}
 set kept_names {}
 foreach name [concat [clock_family [[$block findBTerm core_clk] getNet] 1] \
         [clock_family [output_net u_clkgen/u_divider/u_div2_mux/u_mux] 0] \
@@ -1018,27 +1039,71 @@ foreach name [concat [clock_family [[$block findBTerm core_clk] getNet] 1] \
         lappend kept_names $name
     }
 }
-set keepouts [clock_keepouts $kept_names]
-puts "eco: [llength $keepouts] blockages beside [llength $kept_names] released nets of the core tree, the div2\
-    trunk and the hold register's branch for the restore's route"
-dict for {name signature} $clock_signatures {
-    hold_as_special [$block findNet $name]
+
+proc restore_clock_wires {tag} {
+    global block clock_signatures clock_pins clock_copies kept_names
+    set changed_before [changed_clock_nets]
+    puts "eco: $tag, the router changed the wires of [llength $changed_before] of [dict size $clock_signatures]\
+        released clock nets that the ECO did not touch: $changed_before"
+    dict for {name pins} $clock_pins {
+        if {[pin_names [$block findNet $name]] ne $pins} {
+            error "eco: the pins of released clock net $name changed, and its released wire can't be put back"
+        }
+    }
+    foreach name $changed_before {
+        write_wire_ops [$block findNet $name] [dict get $clock_copies $name]
+    }
+    if {[llength [changed_clock_nets]] > 0} {
+        error "eco: the copies of the released clock wires differ from the release"
+    }
+    set keepouts [clock_keepouts $kept_names]
+    puts "eco: $tag, [llength $keepouts] blockages beside [llength $kept_names] released nets of the core tree,\
+        the div2 trunk and the hold register's branch"
+    dict for {name signature} $clock_signatures {
+        hold_as_special [$block findNet $name]
+    }
+    puts "eco: $tag, [dict size $clock_signatures] released clock nets held as special nets,\
+        [llength $changed_before] of them with their released wires put back"
+    detail_route_repair $tag 1
+    foreach blockage $keepouts {
+        odb::dbObstruction_destroy $blockage
+    }
+    detail_route_repair ${tag}_checked
+    dict for {name ops} $clock_copies {
+        set net [$block findNet $name]
+        $net destroySWires
+        $net clearSpecial
+        write_wire_ops $net $ops
+    }
+    global_connect
+    extract_both
 }
-puts "eco: [dict size $clock_signatures] released clock nets held as special nets, [llength $changed_before]\
-    of them with their released wires put back"
-detail_route_repair restore 1
-foreach blockage $keepouts {
-    odb::dbObstruction_destroy $blockage
+restore_clock_wires restore
+
+# SHIFT HOLD OF THE WHOLE WORD
+# With the clock wires put back, the new pclk sinks still delay the status
+# copy's clock (copy_short[21] from 733.8 to 759.9 ps at SS in flat timing
+# of the first such layout), and 17 released bits of the status word missed
+# shift hold there (held[85] by 10.5 ps), 224 of them under the release's
+# 20 ps margin. Every held word and handshake register, released and new,
+# has its shift hold read again; those under eco_word_shift_margin get
+# delay buffers after the register, which are routed, and the clock wires
+# are put back again.
+set eco_word_shift_margin 5            ;# ps
+set word_sources {}
+set word_cells [dict create]
+foreach pattern $shift_eco_sources {
+    foreach cell [get_cells -quiet $pattern] {
+        set name [get_full_name $cell]
+        if {![dict exists $word_cells $name]} {
+            lappend word_sources $name
+            dict set word_cells $name $cell
+        }
+    }
 }
-detail_route_repair restored
-dict for {name ops} $clock_copies {
-    set net [$block findNet $name]
-    $net destroySWires
-    $net clearSpecial
-    write_wire_ops $net $ops
-}
-global_connect
-extract_both
+puts "eco: [llength $word_sources] held word and handshake registers get their shift hold read again"
+set word_slacks [mend_shift_hold $word_sources $word_cells $eco_word_shift_margin word 1]
+puts "eco: $shift_delays shift delay buffers in all"
 
 # REPORTS
 set changed [changed_clock_nets]
@@ -1058,8 +1123,10 @@ report_clock_figures $report_dir/final_clocks.txt
 report_checks -path_delay max -group_path_count 3 -sort_by_slack -format full_clock_expanded > $report_dir/final_setup.rpt
 report_checks -path_delay min -group_path_count 3 -sort_by_slack -format full_clock_expanded > $report_dir/final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.rpt
-# Shift hold of the new status bits on the extracted wires, for the record.
-set slacks [shift_slacks $build_dir/final.odb $build_dir/final.spef final]
+# Shift hold of every held word and handshake register on the extracted
+# wires, for the record.
+set slacks [shift_slacks $build_dir/final.odb $build_dir/final.spef final $work/shift_sources_word.tsv \
+    [llength $word_sources]]
 set out [open $report_dir/final_shift_hold.tsv w]
 puts $out "register\tslow_ps\tfast_ps"
 dict for {name pair} $slacks {
