@@ -607,16 +607,22 @@ saturation and the resets, or in how fill removal is judged.
        touched.
      - moderate
      - The clock report's core window is a gate of the ECO's own checks.
-       The router still moves core clock wires beside new ones. Holding
-       the trees' wires as special wires through the detailed route was
-       tried three ways and dropped: with plain copies the router kept
-       only the layer's spacing to them and the core mean rose to 687.6
-       ps; widened copies, or double spacing for the routed nets on M4
-       and above, left it 5,765 and 1,450 violations. The stage counts the
-       released clock nets whose wires changed (58 of 739).
-     - ``clock_report`` on the ECO'd top: the core mean moved from 674.0
-       to 679.9 ps on commit 86648d7's layout (678.0 on 82e56d3's) and
-       fails its window; open
+       Holding the trees' wires as special wires through the ECO's own
+       routes was tried three ways and dropped (core mean 687.6 ps, or
+       5,765 and 1,450 violations left). The stage now puts the released
+       clock wires back after its last route from copies kept at the
+       start, and routes once more with every released clock net held as
+       a special net and blockages over the two tracks beside the core
+       tree, the div2 trunk and the status hold register's branch; the
+       shift hold of the whole status word is read again after it, since
+       the pclk tree keeps its new sinks' delay.
+     - ``clock_report`` on the ECO'd top, compared on the flow's
+       extraction of both layouts: core mean 671.9 ps in the release,
+       679.9 on commit 86648d7's layout (failed), 672.1 on 6335484's
+       (passed; div2 skew across levels 117.2, top crossing spread 74.9);
+       flat timing passes on 6335484's layout (shift hold +5.2 ps at SS);
+       mended on the development build, sign-off's release run of that
+       layout not yet made
    * - ECO-6
      - 37 new inputs hung on 13 APB input port nets, each of which had
        one load (its buffer), which moves the port's load and wire.

@@ -93,16 +93,8 @@ and the existing pins that must be moved to new nets.
   them incrementally, with the channels south of the staging RAMs at a
   third of their capacity, and the detailed router continues from the
   released wires. The detailed router rips up released wires next to new
-  ones, clock wires included, so the clock report judges the core tree
-  afterwards, and the stage counts the released clock nets whose wires
-  changed. Three ways of holding the trees' wires through the detailed
-  route were tried and dropped (run record *Functional ECO: the
-  corrected-frame counter*): the trees' unchanged nets as special nets
-  with their shapes as special wires kept every tree wire, but the router
-  then kept only the layer's spacing to them, not the trees' doubled
-  spacing, and the core insertion mean rose to 687.6 ps; widening those
-  copies by the extra spacing, or giving the routed nets double spacing
-  on M4 and above, left the router with 5,765 and 1,450 violations.
+  ones, clock wires included, and lays new wires beside the trees; the
+  stage puts the released clock wires back after its last route (below).
 * Shift-mode hold of the new bits of the status word's hold register
   (``held[384]`` to ``held[447]``) is read after the first route, on the
   extracted wires, in a session of its own for each corner with the
@@ -113,14 +105,43 @@ and the existing pins that must be moved to new nets.
   as the release's shift-mode stage does for the released bits (the word
   is held still while pclk takes it, so the delay costs nothing in
   functional mode); they are routed and the figures are read again, for
-  at most three rounds. The last figures are written to the stage's
-  report ``final_shift_hold.tsv``.
+  at most three rounds.
 * After routing, slew, capacitance and setup are judged on the extracted
   wires. Where they miss (routed slews up to 12 % over the estimates, and
   the staging RAM's write data slowed by the router's detours round new
   wires), repair buffers released and new signal nets, sizes new cells
   only, keeps 10 ps of setup margin, and the changed nets are routed
   again, for at most two rounds.
+* The released clock wires are put back after the last route. The
+  detailed router's changes to them slowed the top's core tree by 8.0 ps
+  on commit 86648d7's layout (run record *Functional ECO: the
+  corrected-frame counter*, section *Third pass*). At the start the stage
+  keeps a copy of the wire of every released clock net that the ECO does
+  not touch, as the wire decoder reads it (``flow/wire_ops.tcl``). After
+  the last route, the nets whose wires changed get their copies back;
+  every such net is held as a special net, its shapes copied as special
+  wires; blockages cover the two tracks on either side of the wires on M4
+  and above, 2 um or longer, of the core tree, the div2 trunk above its
+  clock gates and the status word's hold register branch; and a detailed
+  route moves the signal wires there out to the third track, as in the
+  release. A second route without the blockages is judged in full, the
+  clock nets get their wires back, and the stage stops if any released
+  clock wire differs from the release. Three earlier ways of holding the
+  trees' wires through the ECO's own routes were dropped (copies alone:
+  core mean 687.6 ps; widened copies, or double spacing for the routed
+  nets on M4 and above: 5,765 and 1,450 violations left), and blockages
+  beside every released clock wire, or beside the pclk tree's too, left
+  the router with hundreds of violations after three calls, in the status
+  word's region on M6.
+* With the clock wires put back, the new pclk sinks still delay the status
+  copy's clock, by 26 ps on ``copy_short[21]``, and released bits of the
+  status word missed shift hold. So the shift hold of every held word and
+  handshake register, released and new, is read again as above, and those
+  under 5 ps get delay buffers after the register (a released bit's buffer
+  goes ahead of the release's own delay buffers, which keep their cells);
+  after each round's route the clock wires are put back again. The last
+  figures of every such register are written to the stage's report
+  ``final_shift_hold.tsv``.
 * The stage checks every released cell's place and orientation after each
   step that can place a cell, and stops if one moved.
 * The GDS and the hand-off views (LEF, Liberty at three corners, netlist,
@@ -185,8 +206,12 @@ Checks
   synthesis, in sign-off and in the project's own check.
 * The scan shift through every chain of the ECO'd top and the released
   partitions, the reset checks, flat timing and the clock report.
-* The top's core insertion delay (674.0 ps in release 1.1) must not move,
-  and the clock report fails if it leaves its window. The div2 insertion
+* The top's core insertion delay (674.0 ps in release 1.1 on sign-off's
+  extraction, 671.9 ps on the flow's) must not move, and the clock report
+  fails if it leaves its window. In the ECO's copy the clock report reads
+  the flow's extraction, since the copy has no sign-off folder, so the
+  figures before and after are compared on the flow's extraction of both
+  layouts. The div2 insertion
   (752.8 ps) and the crossing spreads are the figures that the new div2
   sinks can move.
 

@@ -6,7 +6,9 @@ This record covers the ECO of release 1.2 (``CHc_CORRECTED``, ECO plan
 from the first trials of the ECO stage to the sign-off runs on commit
 82e56d3, and then the second pass on commit 86648d7 (section *Second
 pass*), which mends the shift-mode hold miss and whose layout went into
-the final sign-off runs. All runs were made on a development build that
+the final sign-off runs, and then the third pass on commits 167a441 and
+6335484 (section *Third pass*), which puts the released clock wires back
+and holds the core insertion. All runs were made on a development build that
 ``make`` rebuilt from the committed files of release 1.1 (the flow
 reproduced the release: the own checks on the rebuilt top gave the
 release's figures to the tenth of a picosecond). A clean ``make signoff``
@@ -401,22 +403,170 @@ changed), and the own checks, the picture and the sign-off runs above were
 made on that layout. ``make eco-image`` now draws the picture without that
 rule.
 
+Third pass (commit 167a441 and after)
+-------------------------------------
+
+The comparison. The clock report reads sign-off's extraction of a level
+where a sign-off run has left one (``build/signoff/LEVEL``), else the
+flow's. In the release's build it read sign-off's, and in the ECO's copy,
+which has no sign-off folder, the flow's, so the before and after columns
+of the tables above mix two extractions. Run in the release's build on the
+flow's extraction (``TOP_STAGE=final``), the release gives:
+
+==================================  ============  ============  ============
+Figure (clock report)               Release,      Release,      86648d7,
+                                    sign-off's    flow's        flow's
+                                    extraction    extraction    extraction
+==================================  ============  ============  ============
+Top core insertion mean             674.0 ps      671.9 ps      679.9 ps
+Top div2 insertion mean             752.8 ps      752.0 ps      759.4 ps
+Div2 skew across levels (120)       101.1 ps      105.4 ps      119.3 ps
+Crossing spread, top (80)           71.3 ps       72.1 ps       78.4 ps
+Partitions' core insertion means    664.8-669.1   658.5-663.5   666.2-670.5
+==================================  ============  ============  ============
+
+On one extraction, 86648d7's layout moved the top's core mean by 8.0 ps,
+not 5.9, and the partitions' by up to 12 ps.
+
+The cause. Per-pin clock arrivals of the two layouts at SS (flow's
+extraction, the partitions' final views) put the added delay above every
+top core sink: 0.5 ps on ``clknet_2_0__f__04653_`` and 3.2 ps on the buffer
+that it drives (``clkbuf_leaf_0__04653_``), then 2.2 and 5.5 ps on
+``trunk_net5996`` and ``trunk_net5997``. The router had rerouted 6 of the
+core tree's 66 nets (``clknet_2_0__f__04653_`` with a detour of four vias
+round a new via on its M6 wire, ``trunk_net5996`` 2.0 um longer). Putting
+the 58 changed clock wires back from the release, and routing again with
+the clock nets held as special nets, left the core mean at 679.1 ps: the
+wires were the release's, but the router, which keeps only a layer's own
+spacing to a special wire, laid new wires on the next track. On
+``clknet_2_0__f__04653_``'s M6 wire the release has neighbours three
+tracks away or more, save 3 um two tracks away; that layout had 20 um of
+wire on the next track and 49 um two tracks away, and the net's
+capacitance went from 20.1 to 22.6 fF.
+
+The restore. After its last route the stage now puts the released clock
+wires back (ECO plan, section *Method*): copies of the wires of the 739
+released clock nets that the ECO does not touch are kept from the start
+(``flow/wire_ops.tcl``), the changed ones are written back, every one of
+them is held as a special net for one more detailed route, and blockages
+cover the two tracks on either side of chosen trees' wires on M4 and
+above, so that the router moves the signal wires there out to the third
+track, as in the release. Trials on the development build, each the whole
+layout step, with the clock report on the flow's extraction:
+
+==========================================  ===================================
+Blockages beside                            Result
+==========================================  ===================================
+None (wires put back only)                  core mean 679.1 ps, failed
+The core tree (212 wires)                   core 672.4 ps; div2 skew across
+                                            levels 125.2 ps and top crossing
+                                            spread 80.7 ps, failed; setup
+                                            +7.6 ps (``u_stage1/link_data``,
+                                            launched on the div2 tree, which
+                                            kept the ECO's 9 ps)
+Every released clock wire (679 wires)       1,679 violations after the first
+                                            call, 172 after the third;
+                                            stopped
+The core tree and the div2 trunk            core 672.3 ps, spread 74.9 ps;
+                                            div2 skew 125.9 ps, failed
+                                            (``held[398]``, whose branch kept
+                                            22 ps: ``clknet_0__04679_`` from
+                                            25.7 to 32.7 fF)
+The core tree, the div2 trunk and the       core 672.1 ps, div2 skew 117.2
+status hold register's branch (360 wires)   ps, spread 74.9 ps, setup +15.8
+                                            ps; flat shift hold at SS -10.5
+                                            ps, failed (below)
+The same and the pclk tree, or the pclk     1,288 and 1,115 violations after
+tree's nets above its leaves                the first call, 149 and 203 after
+                                            the third, in the status word's
+                                            region on M6; stopped
+==========================================  ===================================
+
+The shift-hold miss was on released bits of the status word
+(``held[85]`` to ``copy_short[21]``, 17 endpoints under 0 and 224 under
+the release's 20 ps). With the hold register's branch back at the
+release's delay, the launch was the release's (621.4 ps against 620.7
+ps), but the capture on the pclk tree came 26 ps later (733.8 against
+759.9 ps): its new sinks load its leaves, and its root and clock gate
+read 4.6 and 7.5 ps later. The stage now reads the shift hold of every
+held word and handshake register again after the restore, and puts delay
+buffers after those under 5 ps, as the release's shift stage does, and
+the clock wires back after each round's route. Its first try stopped on
+released cells moved: the buffer insertion legalizes round its buffer,
+and it moved three released cells beside released bits by a site before
+they were locked. They are now locked before the insertion.
+
+The stage on commit 6335484 (development build, 8 threads; the layout step
+took 14 minutes):
+
+.. code-block:: text
+
+   eco: 19 shift delay buffers in all                      (new bits, as before)
+   eco: restore, the router changed the wires of 58 of 739 released clock nets that the ECO did not touch
+   eco: restore, 720 blockages beside 234 released nets of the core tree, the div2 trunk and the hold register's branch
+   eco: round restore, detailed route call 1 left 0 violations (119 between blockages and special nets alone not counted)
+   eco: round restore_checked, detailed route call 1 left 0 violations (all counted)
+   eco: 484 held word and handshake registers get their shift hold read again
+   eco: round shiftword2_checked, detailed route call 1 left 0 violations (all counted)
+   eco: 87 shift delay buffers in all
+   eco: after the restore, 0 of 739 released clock nets that the ECO did not touch differ from the release
+   eco: after the last round, 0 released cells moved
+
+Figures on the flow's extraction, before and after (clock report and flat
+timing run in the release's build with ``TOP_STAGE=final`` and in the
+ECO's copy; stage figures from its report; the frozen table's counts from
+``signoff run --only frozen`` on the same layout):
+
+==================================  ===============  ===============  ===============
+Figure                              Release 1.1      86648d7          6335484
+==================================  ===============  ===============  ===============
+Top core insertion mean (675 edge)  671.9 ps         679.9 ps         672.1 ps
+Partitions' core insertion means    658.5-663.5 ps   666.2-670.5 ps   658.4-663.1 ps
+Top div2 insertion mean             752.0 ps         759.4 ps         754.6 ps
+Div2 skew across levels (120)       105.4 ps         119.3 ps         117.2 ps
+Crossing spread, top (80)           72.1 ps          78.4 ps          74.9 ps
+Crossing spread, partitions (80)    79.1 ps          79.1 ps          79.1 ps
+Core skew across levels (120)       63.8 ps          63.1 ps          63.4 ps
+Setup, core_clk (stage)             +26.2 ps         +15.6 ps         +15.8 ps
+Flat func SS setup, hold            +23.2, +32.3 ps  +15.6, +32.8 ps  +15.8, +32.8 ps
+Flat func FF hold                   +2.5 ps          +3.2 ps          +5.1 ps
+Flat shift SS hold                  +25.1 ps         +7.9 ps          +5.2 ps
+Flat shift FF hold                  +5.5 ps          +5.4 ps          +6.8 ps
+Cells (added)                       23,292           24,493 (1,201)   24,561 (1,269)
+Nets rerouted (goal 4,000)          -                3,379            3,849
+==================================  ===============  ===============  ===============
+
+The release's flat timing figures are from its sign-off extraction (run
+record *Clean sign-off of the scan-port buffer*); the ECO's are on the
+flow's. The cells added are those of 86648d7 and 68 more delay buffers
+after released bits of the status word.
+
+SIGNOFF_PLACEHOLDER
+
 What failed or went unchecked
 -----------------------------
 
 * The top's core insertion mean: 679.9 ps on commit 86648d7's layout
-  (678.0 ps on 82e56d3's) against 675 ps, failed. No core-tree cell,
-  sink or buffer changed; the router changed the wires of 58 released
-  clock nets, and new wires run beside the trees. The three ways of
-  holding the trees' wires that were tried (section *Second pass*) did
-  not serve; what is left untried is keeping new wires away from the
-  trees by a global-route blockage along them, or routing the changed
-  nets in a scratch database and splicing their wires in.
+  (678.0 ps on 82e56d3's) against 675 ps, failed, and 8.0 ps over the
+  release on the same extraction. Mended on 6335484's layout (672.1 ps
+  against the release's 671.9 on the flow's extraction, section *Third
+  pass*), which has not had a ``--release`` run.
+* The comparisons before the third pass mixed sign-off's extraction (the
+  release) with the flow's (the ECO); the tables of the first and second
+  passes are left as they were run.
+* Blockages beside the pclk tree's wires could not be routed in the
+  status word's region; its new sinks' delay (26 ps on the status copies'
+  clock) is made up by delay buffers on the data side instead.
 * Flat shift hold at SS, -0.1 ps on 82e56d3's layout: mended on
   86648d7's (+7.9 ps).
 * The first pass's top sign-off runs were stopped before their verdicts.
   A clean ``make signoff`` of the committed ECO from one clone was not
   run; its steps were run one by one on the development build (above).
+  The restructured ``make signoff`` of 167a441 (the ECO's figures recorded
+  beside the partition's run, its release run beside the released top's)
+  was started from a clean clone and stopped after its flow step, when
+  the shift-hold miss of 167a441's layout was found; it has not been run
+  to the end.
 * The saturation at 0xFFFF rests on one long simulation outside the bench
   list.
 * CI: the landing of c7afc2a took 8,546 s with the parallel steps, bound

@@ -50,3 +50,5 @@ flat_5746ff9,nrb_top,route,,23.2,,2.5,,,,,,25_clean_signoff_5746ff9.rst
 eco_82e56d3,nrb_top,eco,24468,15.4,0.0,17.3,,0,3392.0,61.65,,26_functional_eco.rst
 eco_86648d7,nrb_top,eco,24493,15.6,0.0,17.3,,0,3394.0,61.66,0.45,26_functional_eco.rst
 signoff_release_eco_86648d7,nrb_top,signoff,,21.8,,13.2,,0,3191.3,,,26_functional_eco.rst
+eco_6335484,nrb_top,eco,24561,15.8,0.0,17.6,,0,3398.9,61.66,0.45,26_functional_eco.rst
+flat_eco_6335484,nrb_top,route,,15.8,,5.1,,,,,,26_functional_eco.rst
