@@ -541,7 +541,17 @@ record *Clean sign-off of the scan-port buffer*); the ECO's are on the
 flow's. The cells added are those of 86648d7 and 68 more delay buffers
 after released bits of the status word.
 
-SIGNOFF_PLACEHOLDER
+Own checks of the ECO'd top in the ECO's copy (``make eco-checks`` with
+3 threads, on 6335484's layout): scan_shift PASS (36 chains at the top, 8
+in the partition), reset_xcheck RTL and netlist PASS, equiv PASS at both
+levels, layout_metrics 0 above target at both levels, flat timing 0
+negative slacks in every mode and corner, clock_report 37 figures, 0
+above target. ``make eco`` in the development build gave a layout whose
+DEF, netlist and SPEF are byte-identical to the trial build's.
+
+``signoff run signoff/nrb_top_eco.toml --record -j 12`` on this layout was
+running when this section was written; no ``--release`` run has been made
+on it, and the tag ``v1.2`` stays on 86648d7's signed-off layout.
 
 What failed or went unchecked
 -----------------------------
