@@ -549,6 +549,13 @@ negative slacks in every mode and corner, clock_report 37 figures, 0
 above target. ``make eco`` in the development build gave a layout whose
 DEF, netlist and SPEF are byte-identical to the trial build's.
 
+A clean clone of 26fe028 (``build/`` a link to an empty folder under
+``/var/cache``) ran ``THREADS=8 make gds handoff`` and then ``make eco``
+from 08:19 to 08:51 of the same session (32 minutes, beside the sign-off
+run below): both levels of release 1.1 (DEF, netlist, GDS, SPEF) and the
+ECO'd top (DEF, netlist, GDS, SPEF, LEF, Liberty at three corners) came
+out byte-identical to the development build's.
+
 ``signoff run signoff/nrb_top_eco.toml --record -j 12`` on this layout was
 running when this section was written; no ``--release`` run has been made
 on it, and the tag ``v1.2`` stays on 86648d7's signed-off layout.
