@@ -213,6 +213,11 @@ ci-flow: route check-floorplan $(foreach level,$(LEVELS),check-route-$(level))
 # extraction they read. Every step runs, and the target fails if any of
 # them fails.
 OWN_CHECKS := scan-shift reset-xcheck reset-xcheck-netlist equiv layout-metrics flat-timing clock-report
+# make runs a recipe line that names MAKE itself even under -n, and the
+# sign-off line below names sub-makes: through SUBMAKE, 'make -n signoff'
+# only prints it. (A dry run of the earlier recipe started the sign-off
+# runs, and stopped one that was running.)
+SUBMAKE = $(MAKE)
 SIGNOFF_JOBS ?= 8
 # The checks that give the ECO'd top's recorded figures.
 ECO_RECORD_CHECKS := lock,design,size,placement,routing,slack,corners,parasitics,exceptions,constrained,sdc,bench,power
@@ -225,7 +230,7 @@ signoff:
 	$(MAKE) gds handoff
 	$(MAKE) eco
 	status=0; \
-	$(MAKE) check-floorplan $(foreach level,$(LEVELS),check-route-$(level)) || status=1; \
+	$(SUBMAKE) check-floorplan $(foreach level,$(LEVELS),check-route-$(level)) || status=1; \
 	signoff run signoff/nrb_top_eco.toml --record --only $(ECO_RECORD_CHECKS) -j $(RECORD_JOBS) \
 	    --out build/signoff/nrb_top_eco.record > build/signoff_nrb_top_eco_record.log 2>&1 & recorded=$$!; \
 	signoff run signoff/nrb_chan.toml -j $(SIGNOFF_JOBS) --record || status=1; \
@@ -233,10 +238,10 @@ signoff:
 	tail -1 build/signoff_nrb_top_eco_record.log; \
 	signoff run signoff/nrb_top.toml -j $(TOP_JOBS) --record > build/signoff_nrb_top.log 2>&1 & released=$$!; \
 	signoff run signoff/nrb_top_eco.toml -j $(TOP_JOBS) --release > build/signoff_nrb_top_eco.log 2>&1 & patched=$$!; \
-	THREADS=1 $(MAKE) eco-checks > build/eco_checks.log 2>&1 & eco_checks=$$!; \
+	THREADS=1 $(SUBMAKE) eco-checks > build/eco_checks.log 2>&1 & eco_checks=$$!; \
 	wait $$released || status=1; \
 	for check in $(OWN_CHECKS); do \
-	    $(MAKE) $$check || { echo "own check failed: $$check"; status=1; }; \
+	    $(SUBMAKE) $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
 	wait $$eco_checks || status=1; cat build/eco_checks.log; \
 	wait $$patched || status=1; \
