@@ -556,9 +556,49 @@ run below): both levels of release 1.1 (DEF, netlist, GDS, SPEF) and the
 ECO'd top (DEF, netlist, GDS, SPEF, LEF, Liberty at three corners) came
 out byte-identical to the development build's.
 
-``signoff run signoff/nrb_top_eco.toml --record -j 12`` on this layout was
-running when this section was written; no ``--release`` run has been made
-on it, and the tag ``v1.2`` stays on 86648d7's signed-off layout.
+``signoff run signoff/nrb_top_eco.toml --record -j 12`` on this layout
+(development build) started at 07:55 of the session and was stopped at
+about 3,900 s, before its verdict, with exit status 137: a dry run,
+``make -n signoff``, ran the recipe line that holds the sign-off commands,
+since make runs a line that names MAKE even under -n. That started a
+partition sign-off, which emptied the partition's sign-off folder of the
+development build, and a recording run of the ECO'd top; both were
+stopped too, and neither wrote ``runs/signoff.csv``. The recipe now
+reaches its sub-makes through ``SUBMAKE`` and a dry run only prints it
+(checked in a scratch clone). Checks that had passed in the stopped run:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 81 s
+   PASS  structure    7 of 7 items passed, 85 s
+   PASS  placement    4 of 4 items passed, 90 s
+   PASS  crossings    9 of 9 items passed, 147 s
+   PASS  parasitics   3 of 3 items passed, 155 s
+   PASS  electrical   13 of 13 items passed, 156 s
+   PASS  slack        39 of 39 items passed, 159 s
+   PASS  corners      11 of 11 items passed, 187 s
+   PASS  frozen       5 of 5 items passed, 244 s
+   PASS  design       14 of 14 items passed, 266 s
+   PASS  clocks       16 of 16 items passed, 411 s
+   PASS  constrained  19 of 19 items passed, 411 s
+   PASS  exceptions   3 of 3 items passed, 411 s
+   PASS  sdc          22 of 22 items passed, 413 s
+   PASS  lvs          7 of 7 items passed, 1460 s
+   PASS  grid         7 of 7 items passed, 1910 s
+   PASS  equiv        6 of 6 items passed, 2020 s
+   PASS  rtl          7 of 7 items passed, 3487 s
+   PASS  bench        17 of 17 items passed, 3735 s
+   PASS  macros       11 of 11 items passed, 3832 s
+
+Not finished: gatesim, mutants, coverage, drc, power, ir, routing,
+levels, goals and faults; no verdict and no figures were written. No
+``--release`` run has been made on this layout, and the tag ``v1.2``
+stays on 86648d7's signed-off layout.
+
+A partial run, ``signoff run signoff/nrb_top_eco.toml --only
+frozen,goals,routing,power,ir -j 14``, was started at 09:27 on the same
+layout, to be read before the session's end.
 
 What failed or went unchecked
 -----------------------------
