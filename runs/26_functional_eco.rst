@@ -596,9 +596,26 @@ levels, goals and faults; no verdict and no figures were written. No
 ``--release`` run has been made on this layout, and the tag ``v1.2``
 stays on 86648d7's signed-off layout.
 
-A partial run, ``signoff run signoff/nrb_top_eco.toml --only
-frozen,goals,routing,power,ir -j 14``, was started at 09:27 on the same
-layout, to be read before the session's end.
+A partial run on the same layout, ``signoff run
+signoff/nrb_top_eco.toml --only frozen,goals,routing,power,ir -j 14``
+(09:27 to 10:11), gave SIGNOFF FAIL with 4 passed:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 90 s
+   PASS  routing      6 of 6 items passed, 505 s
+   PASS  power        4 of 4 items passed, 1642 s
+   PASS  ir           2 of 2 items passed, 2276 s
+   ERROR goals        5 of 8 items passed, 0 s
+
+The five ECO goals passed (cells moved, removed and resized 0, cells
+added, nets rerouted); the three items in error are the limits' goals on
+bench figures and die area, whose checks (``bench``, ``size``) were left
+out of this run, so the error belongs to the partial run, and those
+checks passed in the stopped run above. Its power figure (41.0 mW) was
+not compared with the recorded 378.41 mW, since the activity of a run
+without the bench differs. drc, gatesim, mutants, coverage and levels
+have not been run on this layout.
 
 What failed or went unchecked
 -----------------------------
