@@ -54,11 +54,11 @@
       "+test=backpressure",
       "+test=apb",
       "+test=drops",
-      "+test=reset_core",
+      "+test=reset_core +then=counter_reset",
       "+test=reset_apb",
       "+test=reset_both",
       "+test=worstorder",
-      "+test=scanclock",
+      "+test=scanclock +then=corrected_stream",
       "+test=reset_rules +then=corners +verilator+rand+reset+2 +verilator+seed+1"
     ]
   },

@@ -174,54 +174,56 @@ All registers are 32 bits. Unused bits read 0 and ignore writes.
 Register map
 ~~~~~~~~~~~~
 
-=============  ============  ======  ==========
-Address        Name          Access  Reset
-=============  ============  ======  ==========
-0x000          ID            RO      0x4E524201
-0x004          CTRL          RW      0x00000000
-0x008          IRQ_STATUS    W1C     0x00000000
-0x00C          IRQ_ENABLE    RW      0x00000000
-0x010 + 4c     CHc_CFG       RW      0x0000030F
-0x040 + 0x20c  CHc_STRAY     RO      0x00000000
-0x044 + 0x20c  CHc_SHORT     RO      0x00000000
-0x048 + 0x20c  CHc_UNRES     RO      0x00000000
-0x04C + 0x20c  CHc_LOST      RO      0x00000000
-0x050 + 0x20c  CHc_FRAMES    RO      0x00000000
-0x054 + 0x20c  CHc_FAILED    RO      0x00000000
-=============  ============  ======  ==========
+=============  ==============  ======  ==========
+Address        Name            Access  Reset
+=============  ==============  ======  ==========
+0x000          ID              RO      0x4E524201
+0x004          CTRL            RW      0x00000000
+0x008          IRQ_STATUS      W1C     0x00000000
+0x00C          IRQ_ENABLE      RW      0x00000000
+0x010 + 4c     CHc_CFG         RW      0x0000030F
+0x040 + 0x20c  CHc_STRAY       RO      0x00000000
+0x044 + 0x20c  CHc_SHORT       RO      0x00000000
+0x048 + 0x20c  CHc_UNRES       RO      0x00000000
+0x04C + 0x20c  CHc_LOST        RO      0x00000000
+0x050 + 0x20c  CHc_FRAMES      RO      0x00000000
+0x054 + 0x20c  CHc_FAILED      RO      0x00000000
+0x058 + 0x20c  CHc_CORRECTED   RO      0x00000000
+=============  ==============  ======  ==========
 
-Every other address is unmapped: 0x020 to 0x03C, 0x058 + 0x20c and
-0x05C + 0x20c, and 0x0C0 to 0xFFC. The reset
-values are those after ``presetn``. A core reset changes no register
-except the counters, which read 0 once the copy after the reset arrives.
+Every other address is unmapped: 0x020 to 0x03C, 0x05C + 0x20c and
+0x0C0 to 0xFFC. The reset values are those after ``presetn``. A core
+reset changes no register except the counters, which read 0 once the
+copy after the reset arrives.
 
 Fields
 ~~~~~~
 
-==========  =====  =========  ======  ==========  ==========================================
-Register    Bits   Field      Access  Reset       Meaning
-==========  =====  =========  ======  ==========  ==========================================
-ID          31:0   id         RO      0x4E524201  block identifier
-CTRL        3:0    enable     RW      0           bit c enables channel c's command lane
-IRQ_STATUS  3:0    failed     W1C     0           bit c: a frame of channel c left with
-                                                  status failed
-IRQ_STATUS  7:4    drop       W1C     0           bit 4+c: channel c counted a stray beat,
-                                                  a short or unreserved codeword or a lost
-                                                  reservation
-IRQ_ENABLE  7:0    enable     RW      0           bit n enables IRQ_STATUS bit n onto
-                                                  apb_irq
-CHc_CFG     3:0    die_mask   RW      0xF         bit d enables die d
-CHc_CFG     10:8   threshold  RW      3           flip threshold; 0 acts as 1, 5 to 7 flip
-                                                  nothing
-CHc_STRAY   15:0   count      RO      0           stray beats
-CHc_SHORT   15:0   count      RO      0           short codewords
-CHc_UNRES   15:0   count      RO      0           unreserved codewords
-CHc_LOST    15:0   count      RO      0           lost reservations (a first beat that
-                                                  retires two adds 2)
-CHc_FRAMES  15:0   count      RO      0           frames whose trailer left the upstream
-                                                  port
-CHc_FAILED  15:0   count      RO      0           those of them with status failed
-==========  =====  =========  ======  ==========  ==========================================
+=============  =====  =========  ======  ==========  ==========================================
+Register       Bits   Field      Access  Reset       Meaning
+=============  =====  =========  ======  ==========  ==========================================
+ID             31:0   id         RO      0x4E524201  block identifier
+CTRL           3:0    enable     RW      0           bit c enables channel c's command lane
+IRQ_STATUS     3:0    failed     W1C     0           bit c: a frame of channel c left with
+                                                     status failed
+IRQ_STATUS     7:4    drop       W1C     0           bit 4+c: channel c counted a stray beat,
+                                                     a short or unreserved codeword or a lost
+                                                     reservation
+IRQ_ENABLE     7:0    enable     RW      0           bit n enables IRQ_STATUS bit n onto
+                                                     apb_irq
+CHc_CFG        3:0    die_mask   RW      0xF         bit d enables die d
+CHc_CFG        10:8   threshold  RW      3           flip threshold; 0 acts as 1, 5 to 7 flip
+                                                     nothing
+CHc_STRAY      15:0   count      RO      0           stray beats
+CHc_SHORT      15:0   count      RO      0           short codewords
+CHc_UNRES      15:0   count      RO      0           unreserved codewords
+CHc_LOST       15:0   count      RO      0           lost reservations (a first beat that
+                                                     retires two adds 2)
+CHc_FRAMES     15:0   count      RO      0           frames whose trailer left the upstream
+                                                     port
+CHc_FAILED     15:0   count      RO      0           those of them with status failed
+CHc_CORRECTED  15:0   count      RO      0           those of them with status corrected
+=============  =====  =========  ======  ==========  ==========================================
 
 Writing 1 to an IRQ_STATUS bit clears it, and writing 0 leaves it.
 ``apb_irq`` is a register loaded with the OR of ``IRQ_STATUS &
@@ -230,18 +232,19 @@ while that AND is nonzero, with no further delay.
 
 A status bit is set when the copy of the channel's failed-frame counter,
 or of any of its four drop counters, takes a new nonzero value. The
-frames counter sets nothing. The first copy after ``presetn`` and the
+frames and corrected counters set nothing. The first copy after ``presetn`` and the
 zeros that follow a core reset set nothing, because no event lies behind
 them. Several events between two copies set the bit once.
 
 The counters count on the core side and saturate at 0xFFFF. A counter
 that has saturated no longer changes, so its events set no further
 interrupt. A core reset clears them. The registers show copies that the
-crossing refreshes round after round. All 24 counters travel in one
-word, taken on one div2 edge and loaded into the registers on one pclk
-edge, but two reads can fall into different rounds. A round takes about three pclk cycles (two synchronizer
-stages and the acknowledge in each domain), and a counter's register
-reaches its value within 32 pclk cycles after the change.
+crossing refreshes round after round. All 28 counters travel in one
+448-bit word, taken on one div2 edge and loaded into the registers on one
+pclk edge, but two reads can fall into different rounds. A round takes
+about three pclk cycles (two synchronizer stages and the acknowledge in
+each domain), and a counter's register reaches its value within 32 pclk
+cycles after the change.
 
 Configuration (CTRL and the four CHc_CFG registers) lives in pclk
 registers and reaches the core side the same way, in one 32-bit word per

@@ -231,6 +231,12 @@ Arbiter, framer, port
   output comes straight from a register. From a grant to the return of its
   credit takes six div2 cycles, so the port holds the output register and
   a queue of five beats, which keeps one beat per div2 cycle.
+  A queue entry has 134 bits: the beat's 128 data bits, the channel,
+  ``sof``, ``eof`` and the failed and corrected flags that the framer
+  takes from the status field of the frame's header. The flags travel
+  with every beat, so the trailer that leaves the port still carries its
+  frame's status. The framer counts frames, failed frames and corrected
+  frames per channel on the div2 edge after a trailer leaves.
 
 APB and crossings
   Configuration lives in pclk registers. A request and acknowledge
@@ -238,4 +244,6 @@ APB and crossings
   registers whenever it differs from the last copy, and again after either
   reset. Status counters (div2) are copied to pclk the same way, in the
   other direction, and every change of a channel's failed-frame or drop
-  counters sets its interrupt status bit.
+  counters sets its interrupt status bit. The status word has 448 bits,
+  seven 16-bit counters for each channel (stray, short, unreserved, lost,
+  frames, failed, corrected), all taken on one div2 edge.

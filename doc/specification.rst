@@ -152,6 +152,12 @@ the order of Python's ``zlib.crc32`` over the beat written little-endian.
 The link from a partition carries the same header fields, less the
 channel, in a descriptor beat ahead of the 112 payload beats.
 
+Each channel counts its frames, its frames with status failed and its
+frames with status corrected. A frame counts once its trailer has left
+the upstream port, with the status of its header, so a frame cut by a
+core reset is not counted. The registers that show these counts are
+listed with the drop counters in *Bellbird-NRB interface*.
+
 Frames of one channel leave in the order in which their decodes end. Two
 engines that end in the same core cycle send the older codeword first.
 The sequence number in the header lets the controller restore command

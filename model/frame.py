@@ -1,9 +1,10 @@
 import zlib
 
 from model.code import INFO_COLUMNS
-from model.decoder import FAILED
+from model.decoder import CORRECTED, FAILED
 
 BEAT_BYTES = 16
+COUNT_LIMIT = 0xFFFF
 
 
 def descriptor(sequence, die, result):
@@ -35,3 +36,9 @@ def frame(channel, sequence, die, received, result):
 
 def link_beats(sequence, die, received, result):
     return [descriptor(sequence, die, result)] + payload(received, result)
+
+
+def counters(statuses):
+    """CHc_FRAMES, CHc_FAILED and CHc_CORRECTED once frames of these statuses have left the port."""
+    counts = (len(statuses), statuses.count(FAILED), statuses.count(CORRECTED))
+    return tuple(min(count, COUNT_LIMIT) for count in counts)

@@ -22,7 +22,8 @@ module nrb_apb (
     input      [63:0] sts_unres,
     input      [63:0] sts_lost,
     input      [63:0] sts_frames,
-    input      [63:0] sts_failed
+    input      [63:0] sts_failed,
+    input      [63:0] sts_corrected
 );
 
     localparam [31:0] ID_VALUE = 32'h4E52_4201;
@@ -39,7 +40,7 @@ module nrb_apb (
     wire       is_irq_status = word == 10'd2;
     wire       is_irq_enable = word == 10'd3;
     wire       is_cfg = word[9:2] == 8'd1;
-    wire       is_counter = word >= 10'd16 && word < 10'd48 && word[2:0] < 3'd6;
+    wire       is_counter = word >= 10'd16 && word < 10'd48 && word[2:0] < 3'd7;
     wire       mapped = aligned && (is_id || is_ctrl || is_irq_status || is_irq_enable || is_cfg || is_counter);
     wire [1:0] cfg_channel = word[1:0];
     wire [1:0] counter_channel = word[4:3] - 2'd2;
@@ -120,15 +121,15 @@ module nrb_apb (
     end
 
     // STATUS CROSSING
-    wire [383:0] status_held;
+    wire [447:0] status_held;
     wire         status_take;
 
     nrb_apb_xfer #(
-        .WIDTH (384)
+        .WIDTH (448)
     ) u_status_xfer (
         .source_clk   (div2_clk),
         .source_rst_n (rst_div),
-        .source_data  ({sts_failed, sts_frames, sts_lost, sts_unres, sts_short, sts_stray}),
+        .source_data  ({sts_corrected, sts_failed, sts_frames, sts_lost, sts_unres, sts_short, sts_stray}),
         .target_clk   (clk_apb),
         .scan_en      (scan_en),
         .held         (status_held),
@@ -141,6 +142,7 @@ module nrb_apb (
     wire [63:0] held_lost = status_held[255:192];
     wire [63:0] held_frames = status_held[319:256];
     wire [63:0] held_failed = status_held[383:320];
+    wire [63:0] held_corrected = status_held[447:384];
 
     // STATUS COPIES
     reg  [63:0] copy_stray;
@@ -149,6 +151,7 @@ module nrb_apb (
     reg  [63:0] copy_lost;
     reg  [63:0] copy_frames;
     reg  [63:0] copy_failed;
+    reg  [63:0] copy_corrected;
     reg         copies_loaded;    // cleared by presetn
     wire        status_clk;
 
@@ -167,6 +170,7 @@ module nrb_apb (
             copy_lost <= 64'd0;
             copy_frames <= 64'd0;
             copy_failed <= 64'd0;
+            copy_corrected <= 64'd0;
             copies_loaded <= 1'b0;
         end else begin
             copy_stray <= held_stray;
@@ -175,6 +179,7 @@ module nrb_apb (
             copy_lost <= held_lost;
             copy_frames <= held_frames;
             copy_failed <= held_failed;
+            copy_corrected <= held_corrected;
             copies_loaded <= 1'b1;
         end
     end
@@ -234,7 +239,8 @@ module nrb_apb (
             3'd2: counter_value = copy_unres[16*counter_channel +: 16];
             3'd3: counter_value = copy_lost[16*counter_channel +: 16];
             3'd4: counter_value = copy_frames[16*counter_channel +: 16];
-            default: counter_value = copy_failed[16*counter_channel +: 16];
+            3'd5: counter_value = copy_failed[16*counter_channel +: 16];
+            default: counter_value = copy_corrected[16*counter_channel +: 16];
         endcase
     end
 

@@ -20,15 +20,19 @@ module nrb_frame (
     output             out_sof,
     output             out_eof,
     output             out_failed,
+    output             out_corrected,
     input              sent,              // a trailer left the port at the last div2 edge
     input      [1:0]   sent_chan,
     input              sent_failed,
+    input              sent_corrected,
 
     // STATUS
     output     [63:0]  sts_frames,
-    output     [63:0]  sts_failed
+    output     [63:0]  sts_failed,
+    output     [63:0]  sts_corrected
 );
 
+    localparam [7:0] CORRECTED = 8'd1;
     localparam [7:0] FAILED = 8'd2;
 
     // FETCH
@@ -162,12 +166,24 @@ module nrb_frame (
         end
     end
 
+    // CORRECTED FLAGS
+    reg [3:0] corrected;
+
+    always @(posedge div2_clk) begin
+        if (!rst_div) begin
+            corrected <= 4'd0;
+        end else if (beat_valid && beat_header) begin
+            corrected[beat_chan] <= beat_data[23:16] == CORRECTED;
+        end
+    end
+
     // BEAT TO THE PORT
     assign out_valid  = beat_valid;
     assign out_chan   = beat_chan;
     assign out_sof    = beat_header;
     assign out_eof    = beat_trailer;
     assign out_failed = failed[beat_chan];
+    assign out_corrected = corrected[beat_chan];
     assign out_data   = beat_trailer ? {96'd0, ~crc} : beat_data;
 
     // FRAME COUNTERS
@@ -180,6 +196,7 @@ module nrb_frame (
         for (c = 0; c < 4; c = c + 1) begin : g_count
             reg [15:0] frames;
             reg [15:0] failures;
+            reg [15:0] corrections;
 
             nrb_clk_gate u_gate (
                 .clk     (div2_clk),
@@ -192,6 +209,7 @@ module nrb_frame (
                 if (!rst_div) begin
                     frames   <= 16'd0;
                     failures <= 16'd0;
+                    corrections <= 16'd0;
                 end else begin
                     if (frames != 16'hFFFF) begin
                         frames <= frames + 16'd1;
@@ -199,11 +217,15 @@ module nrb_frame (
                     if (sent_failed && failures != 16'hFFFF) begin
                         failures <= failures + 16'd1;
                     end
+                    if (sent_corrected && corrections != 16'hFFFF) begin
+                        corrections <= corrections + 16'd1;
+                    end
                 end
             end
 
             assign sts_frames[16*c +: 16] = frames;
             assign sts_failed[16*c +: 16] = failures;
+            assign sts_corrected[16*c +: 16] = corrections;
         end
     endgenerate
 

@@ -112,6 +112,7 @@ module nrb_top (
     wire [63:0]  sts_lost;
     wire [63:0]  sts_frames;
     wire [63:0]  sts_failed;
+    wire [63:0]  sts_corrected;
 
     // LINKS
     // The arbiter counts 113 beats per codeword, so the link's sof and eof flags stay open.
@@ -348,9 +349,11 @@ module nrb_top (
     wire         frame_sof;
     wire         frame_eof;
     wire         frame_failed;
+    wire         frame_corrected;
     wire         sent;
     wire [1:0]   sent_chan;
     wire         sent_failed;
+    wire         sent_corrected;
 
     nrb_frame u_frame (
         .div2_clk      (div2_clk),
@@ -367,11 +370,14 @@ module nrb_top (
         .out_sof       (frame_sof),
         .out_eof       (frame_eof),
         .out_failed    (frame_failed),
+        .out_corrected (frame_corrected),
         .sent          (sent),
         .sent_chan     (sent_chan),
         .sent_failed   (sent_failed),
+        .sent_corrected (sent_corrected),
         .sts_frames    (sts_frames),
-        .sts_failed    (sts_failed)
+        .sts_failed    (sts_failed),
+        .sts_corrected (sts_corrected)
     );
 
     // UPSTREAM PORT
@@ -385,6 +391,7 @@ module nrb_top (
         .in_sof      (frame_sof),
         .in_eof      (frame_eof),
         .in_failed   (frame_failed),
+        .in_corrected (frame_corrected),
         .up_data     (up_data),
         .up_chan     (up_chan),
         .up_sof      (up_sof),
@@ -394,7 +401,8 @@ module nrb_top (
         .moved       (moved),
         .sent        (sent),
         .sent_chan   (sent_chan),
-        .sent_failed (sent_failed)
+        .sent_failed (sent_failed),
+        .sent_corrected (sent_corrected)
     );
 
     // REGISTERS
@@ -421,7 +429,8 @@ module nrb_top (
         .sts_unres     (sts_unres),
         .sts_lost      (sts_lost),
         .sts_frames    (sts_frames),
-        .sts_failed    (sts_failed)
+        .sts_failed    (sts_failed),
+        .sts_corrected (sts_corrected)
     );
 
 endmodule

@@ -11,6 +11,7 @@ module nrb_upport (
     input              in_sof,
     input              in_eof,
     input              in_failed,
+    input              in_corrected,
 
     // PINS
     output reg [127:0] up_data,
@@ -24,7 +25,8 @@ module nrb_upport (
     output             moved,             // a beat left at the last div2 edge
     output             sent,              // that beat was a trailer
     output     [1:0]   sent_chan,
-    output             sent_failed
+    output             sent_failed,
+    output             sent_corrected
 );
 
     localparam       DEPTH = 5;           // covers the grant-to-departure loop of six beats
@@ -38,7 +40,9 @@ module nrb_upport (
     reg       shown_eof;
     reg [1:0] shown_chan;
     reg       shown_failed;
+    reg       shown_corrected;
     reg       up_failed;                  // kept with the shown beat, not a pin
+    reg       up_corrected;               // kept with the shown beat, not a pin
 
     always @(posedge div2_clk) begin
         if (!rst_div) begin
@@ -47,12 +51,14 @@ module nrb_upport (
             shown_eof    <= 1'b0;
             shown_chan   <= 2'd0;
             shown_failed <= 1'b0;
+            shown_corrected <= 1'b0;
         end else begin
             ready_seen   <= up_ready;
             shown_valid  <= up_valid;
             shown_eof    <= up_eof;
             shown_chan   <= up_chan;
             shown_failed <= up_failed;
+            shown_corrected <= up_corrected;
         end
     end
 
@@ -60,6 +66,7 @@ module nrb_upport (
     assign sent        = moved & shown_eof;
     assign sent_chan   = shown_chan;
     assign sent_failed = shown_failed;
+    assign sent_corrected = shown_corrected;
 
     // QUEUE POINTERS
     // The read side learns one edge late whether the output registers took the head,
@@ -95,7 +102,7 @@ module nrb_upport (
     end
 
     // QUEUE ENTRIES
-    localparam WIDTH = 133;               // failed, eof, sof, chan, data
+    localparam WIDTH = 134;               // corrected, failed, eof, sof, chan, data
 
     wire [8*WIDTH-1:0] entries;            // padded to a power of two for the head select
     wire [WIDTH-1:0]       head_entry;
@@ -114,7 +121,7 @@ module nrb_upport (
             );
 
             always @(posedge gclk) begin
-                entry <= {in_failed, in_eof, in_sof, in_chan, in_data};
+                entry <= {in_corrected, in_failed, in_eof, in_sof, in_chan, in_data};
             end
 
             assign entries[WIDTH*e +: WIDTH] = entry;
@@ -145,6 +152,7 @@ module nrb_upport (
         up_sof    <= rst_div & available & head_entry[130];
         up_eof    <= rst_div & available & head_entry[131];
         up_failed <= head_entry[132];
+        up_corrected <= head_entry[133];
     end
 
 endmodule

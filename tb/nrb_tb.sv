@@ -13,12 +13,13 @@ module nrb_tb;
     localparam logic [31:0] ID_VALUE        = 32'h4E52_4201;
     localparam logic [31:0] CFG_RESET       = 32'h0000_030F;
 
-    localparam int COUNTER_STRAY  = 0;
-    localparam int COUNTER_SHORT  = 1;
-    localparam int COUNTER_UNRES  = 2;
-    localparam int COUNTER_LOST   = 3;
-    localparam int COUNTER_FRAMES = 4;
-    localparam int COUNTER_FAILED = 5;
+    localparam int COUNTER_STRAY     = 0;
+    localparam int COUNTER_SHORT     = 1;
+    localparam int COUNTER_UNRES     = 2;
+    localparam int COUNTER_LOST      = 3;
+    localparam int COUNTER_FRAMES    = 4;
+    localparam int COUNTER_FAILED    = 5;
+    localparam int COUNTER_CORRECTED = 6;
 
     function automatic logic [11:0] cfg_address(int channel);
         return 12'h010 + 12'(4 * channel);
@@ -501,10 +502,12 @@ module nrb_tb;
             check_register(counter_address(channel, COUNTER_UNRES), wanted, $sformatf("CH%0d_UNRES", channel));
             wanted = lost_count[channel];
             check_register(counter_address(channel, COUNTER_LOST), wanted, $sformatf("CH%0d_LOST", channel));
-            wanted = frames_seen[channel];
+            wanted = saturated(frames_seen[channel]);
             check_register(counter_address(channel, COUNTER_FRAMES), wanted, $sformatf("CH%0d_FRAMES", channel));
-            wanted = failed_seen[channel];
+            wanted = saturated(failed_seen[channel]);
             check_register(counter_address(channel, COUNTER_FAILED), wanted, $sformatf("CH%0d_FAILED", channel));
+            wanted = saturated(corrected_seen[channel]);
+            check_register(counter_address(channel, COUNTER_CORRECTED), wanted, $sformatf("CH%0d_CORRECTED", channel));
         end
     endtask
 
@@ -803,9 +806,14 @@ module nrb_tb;
         logic [31:0] value;
         int          set_count;
         logic [11:0] bad_addresses[$] = '{12'h001, 12'h002, 12'h003, 12'h005, 12'h00D, 12'h012, 12'h020,
-                                         12'h024, 12'h03C, 12'h058, 12'h05C, 12'h0B8, 12'h0C0, 12'h100,
-                                         12'h7FC, 12'hFFC};
+                                         12'h024, 12'h03C, 12'h05A, 12'h0BB, 12'h0C0, 12'h100, 12'h7FC,
+                                         12'hFFC};
         use_set("basic", 0, PHY_LATENCY_MAX);
+
+        // the eighth word of every channel's counter block
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            bad_addresses.push_back(counter_address(channel, COUNTER_CORRECTED + 1));
+        end
 
         // reset values
         check_register(ADDR_ID, ID_VALUE, "ID");
@@ -814,7 +822,7 @@ module nrb_tb;
         check_register(ADDR_IRQ_ENABLE, 32'd0, "IRQ_ENABLE");
         for (int channel = 0; channel < CHANNELS; channel++) begin
             check_register(cfg_address(channel), CFG_RESET, $sformatf("CH%0d_CFG", channel));
-            for (int counter = COUNTER_STRAY; counter <= COUNTER_FAILED; counter++) begin
+            for (int counter = COUNTER_STRAY; counter <= COUNTER_CORRECTED; counter++) begin
                 check_register(counter_address(channel, counter), 32'd0, $sformatf("CH%0d counter %0d", channel, counter));
             end
         end
@@ -849,12 +857,12 @@ module nrb_tb;
         write_register(ADDR_IRQ_STATUS, 32'hFFFF_FFFF);
         check_register(ADDR_IRQ_STATUS, 32'd0, "IRQ_STATUS");
         for (int channel = 0; channel < CHANNELS; channel++) begin
-            for (int counter = COUNTER_STRAY; counter <= COUNTER_FAILED; counter++) begin
+            for (int counter = COUNTER_STRAY; counter <= COUNTER_CORRECTED; counter++) begin
                 write_register(counter_address(channel, counter), 32'hFFFF_FFFF);
             end
         end
         for (int channel = 0; channel < CHANNELS; channel++) begin
-            for (int counter = COUNTER_STRAY; counter <= COUNTER_FAILED; counter++) begin
+            for (int counter = COUNTER_STRAY; counter <= COUNTER_CORRECTED; counter++) begin
                 check_register(counter_address(channel, counter), 32'd0, $sformatf("CH%0d counter %0d", channel, counter));
             end
         end
@@ -1102,6 +1110,7 @@ module nrb_tb;
         wait_pclk(STATUS_COPY_PCLK);
         for (int channel = 0; channel < CHANNELS; channel++) begin
             check_register(counter_address(channel, COUNTER_FRAMES), 32'd0, $sformatf("CH%0d_FRAMES", channel));
+            check_register(counter_address(channel, COUNTER_CORRECTED), 32'd0, $sformatf("CH%0d_CORRECTED", channel));
         end
         settle_after_reset(3);
 
@@ -1512,6 +1521,7 @@ module nrb_tb;
 
     `include "nrb_tb_reset.svh"
     `include "nrb_tb_corners.svh"
+    `include "nrb_tb_counters.svh"
 
     // FIRST RESET
     task automatic power_up();
@@ -1549,20 +1559,22 @@ module nrb_tb;
 
     task automatic run_test(string name);
         case (name)
-            "workload":     test_workload();
-            "failures":     test_failures();
-            "diemix":       test_diemix();
-            "backpressure": test_backpressure();
-            "apb":          test_apb();
-            "drops":        test_drops();
-            "reset_core":   test_reset_core();
-            "reset_apb":    test_reset_apb();
-            "reset_both":   test_reset_both();
-            "worstorder":   test_worstorder();
-            "scanclock":    test_scanclock();
-            "reset_rules":  test_reset_rules();
-            "corners":      test_corners();
-            default:        error($sformatf("unknown test %s", name));
+            "workload":         test_workload();
+            "failures":         test_failures();
+            "diemix":           test_diemix();
+            "backpressure":     test_backpressure();
+            "apb":              test_apb();
+            "drops":            test_drops();
+            "reset_core":       test_reset_core();
+            "reset_apb":        test_reset_apb();
+            "reset_both":       test_reset_both();
+            "worstorder":       test_worstorder();
+            "scanclock":        test_scanclock();
+            "reset_rules":      test_reset_rules();
+            "corners":          test_corners();
+            "counter_reset":    test_counter_reset();
+            "corrected_stream": test_corrected_stream();
+            default:            error($sformatf("unknown test %s", name));
         endcase
     endtask
 
@@ -1593,9 +1605,10 @@ module nrb_tb;
         end
 
         for (int channel = 0; channel < CHANNELS; channel++) begin
-            $display("channel %0d: %0d commands, %0d frames (%0d failed), drops %0d..%0d stray %0d short %0d unreserved %0d lost",
-                     channel, commands_sent[channel], frames_seen[channel], failed_seen[channel], stray_low[channel],
-                     stray_high[channel], short_count[channel], unreserved_count[channel], lost_count[channel]);
+            $display("channel %0d: %0d commands, %0d frames (%0d failed, %0d corrected), drops %0d..%0d stray %0d short %0d unreserved %0d lost",
+                     channel, commands_sent[channel], frames_seen[channel], failed_seen[channel], corrected_seen[channel],
+                     stray_low[channel], stray_high[channel], short_count[channel], unreserved_count[channel],
+                     lost_count[channel]);
         end
         $display("test %s ended at core cycle %0d with %0d errors", test_name, cycle, error_count);
         if (error_count == 0) begin

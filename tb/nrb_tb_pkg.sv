@@ -22,9 +22,11 @@ package nrb_tb_pkg;
     localparam int STATUS_COPY_PCLK    = 32;
     localparam int PHY_LATENCY_MAX     = 200;
     localparam int ORDER_MARGIN        = 256;   // decode ends closer than this may leave in either order
+    localparam int COUNT_LIMIT         = 16'hFFFF;
     localparam longint NEVER           = 64'h3FFF_FFFF_FFFF_FFFF;
 
     // STATUS CODES
+    localparam int STATUS_CORRECTED  = 1;
     localparam int STATUS_FAILED     = 2;
     localparam int FAILED_ITERATIONS = 24;
 
@@ -119,6 +121,7 @@ package nrb_tb_pkg;
     expected_t expected [CHANNELS][$];
     int        frames_seen [CHANNELS];
     int        failed_seen [CHANNELS];
+    int        corrected_seen [CHANNELS];
     bit        frame_open [CHANNELS];
     int        frame_iterations [CHANNELS][MAX_COMMANDS];
     int        stray_low [CHANNELS];
@@ -158,6 +161,10 @@ package nrb_tb_pkg;
         return started && cycle >= reset_fall + reach && cycle < reset_rise + RESET_SEQUENCE;
     endfunction
 
+    function automatic int saturated(int count);
+        return (count > COUNT_LIMIT) ? COUNT_LIMIT : count;
+    endfunction
+
     function automatic longint pclk_to_core(int pclk_cycles);
         return longint'($ceil(pclk_cycles * pclk_period_ns / core_period_ns));
     endfunction
@@ -178,6 +185,7 @@ package nrb_tb_pkg;
         expected[channel].delete();
         frames_seen[channel] = 0;
         failed_seen[channel] = 0;
+        corrected_seen[channel] = 0;
         stray_low[channel] = 0;
         stray_high[channel] = 0;
         short_count[channel] = 0;

@@ -156,6 +156,9 @@ module nrb_tb_sink (
             if (header_seen[channel][23:16] == STATUS_FAILED) begin
                 failed_seen[channel]++;
             end
+            if (header_seen[channel][23:16] == STATUS_CORRECTED) begin
+                corrected_seen[channel]++;
+            end
             beat_index[channel] = -1;
             frame_open[channel] = 0;
         end else begin

@@ -173,6 +173,20 @@ def test_failed_frame_carries_received_bits(codeword):
     assert beats[0] >> 16 & 0xFF == FAILED
 
 
+# COUNTERS
+
+def test_counters_follow_status():
+    assert frame.counters([]) == (0, 0, 0)
+    assert frame.counters([CLEAN, CORRECTED, FAILED, CORRECTED, CORRECTED]) == (5, 1, 3)
+
+
+def test_counters_saturate():
+    limit = frame.COUNT_LIMIT
+    assert frame.counters([CORRECTED] * (limit - 1) + [FAILED]) == (limit, 1, limit - 1)
+    assert frame.counters([CORRECTED] * limit) == (limit, 0, limit)
+    assert frame.counters([CORRECTED] * (limit + 1) + [FAILED]) == (limit, 1, limit)
+
+
 # GENERATED FILES
 
 def test_rom_matches_table(tmp_path):
@@ -249,6 +263,25 @@ def test_dense_set_is_rich():
         assert status.count(FAILED) == 4 and status.count(CORRECTED) == 4
         assert all(b >= 1500 for b, s in zip(before, status) if s == FAILED)
         assert all(i >= 8 for i, s in zip(iterations, status) if s == CORRECTED)
+
+
+def index_status(name, channel):
+    return [entry >> 16 & 0xFF for entry in read_hex(CASES / name / f"index_ch{channel}.hex")]
+
+
+# The three frame counters differ on every channel, so a counter read at the
+# wrong address or crossing in the wrong field gives the wrong count.
+@pytest.mark.parametrize("name", ["basic", "failures"])
+def test_sets_tell_frame_counters_apart(name):
+    for channel in range(gen_vectors.CHANNELS):
+        frames, failed, corrected = frame.counters(index_status(name, channel))
+        assert frames > corrected > failed > 0
+
+
+def test_random_set_is_corrected():
+    for channel in range(gen_vectors.CHANNELS):
+        statuses = index_status("random", channel)
+        assert frame.counters(statuses) == (len(statuses), 0, len(statuses))
 
 
 # THROUGHPUT
