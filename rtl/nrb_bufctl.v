@@ -44,6 +44,8 @@ module nrb_bufctl (
     input      [9:0]   iterations,
     input      [23:0]  weight_before,
     input      [23:0]  weight_after,
+    input      [1:0]   ul_pending,
+    input      [15:0]  ul_read,
 
     // UNLOAD
     output             head_valid,
@@ -223,7 +225,17 @@ module nrb_bufctl (
     // Busy engines and queued results are held to three, so a result always finds
     // a free completion entry even when the link has stopped the unload.
     wire dispatch        = candidate_ready && |engine_free && busy_total <= 3'd2;
-    wire target          = !engine_free[0];
+    // An engine loads a buffer word only once the unload has read that slice of
+    // its previous working copy (nrb_bfe). The codeword goes to the engine that
+    // can load it first: a free engine with no copy pending, engine 0 when both
+    // have none; with both copies pending, the engine whose copy the unload
+    // reads first (COPY ORDER).
+    reg        first_read;
+    wire [1:0] engine_clear    = engine_free & ~ul_pending;
+    wire target          = engine_clear[0] ? 1'b0
+                         : engine_clear[1] ? 1'b1
+                         : &engine_free    ? first_read
+                         :                   !engine_free[0];
 
     // ABORT
     reg [1:0] abort_next;
@@ -350,6 +362,33 @@ module nrb_bufctl (
     end
 
     assign head_valid         = queue_count != 2'd0;
+    // COPY ORDER
+    // The unload reads the working copies in completion order, and a copy's
+    // count of slices read is 0 until the unload has taken it from the queue.
+    // Of two pending copies, the one with more slices read is read first; on
+    // equal counts, the one taken from the queue already; of two queued ones,
+    // the one at the head. Registered: the order of two pending copies does not
+    // change while both stay pending.
+    wire [1:0] in_queue;
+    assign in_queue[0] = (queue_count != 2'd0 && !entry_0[41]) || (queue_count > 2'd1 && !entry_1[41])
+                      || (queue_count > 2'd2 && !entry_2[41]);
+    assign in_queue[1] = (queue_count != 2'd0 && entry_0[41]) || (queue_count > 2'd1 && entry_1[41])
+                      || (queue_count > 2'd2 && entry_2[41]);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            first_read <= 1'b0;
+        end else if (ul_read[15:8] != ul_read[7:0]) begin
+            first_read <= ul_read[15:8] > ul_read[7:0];
+        end else if (in_queue[0] != in_queue[1]) begin
+            first_read <= in_queue[0];
+        end else if (queue_count != 2'd0) begin
+            first_read <= entry_0[41];
+        end else begin
+            first_read <= 1'b0;
+        end
+    end
+
     assign head_buffer        = entry_0[43:42];
     assign head_engine        = entry_0[41];
     assign head_die           = entry_0[40:39];

@@ -301,6 +301,8 @@ module nrb_chan #(
         .head_iterations    (head_iterations),
         .head_weight_before (head_weight_before),
         .head_weight_after  (head_weight_after),
+        .ul_pending         (ul_pending),
+        .ul_read            (ul_read),
         .head_pop           (head_pop),
         .raw_req            (raw_req),
         .raw_buffer         (raw_buffer),
