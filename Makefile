@@ -143,7 +143,8 @@ build/nrb_chan/stamps/abstract: build/nrb_chan/$(ABSTRACT_SOURCE).odb constraint
 	    $(FLOW_COMMON) flow/abstract.tcl FORCE
 	$(call write_stamp,$(ABSTRACT_SOURCE))
 
-PARTITION_VIEWS := $(foreach corner,slow typical fast,build/nrb_chan/nrb_chan_$(corner).lib) build/nrb_chan/nrb_chan.lef
+PARTITION_VIEWS := $(foreach corner,slow typical fast,build/nrb_chan/nrb_chan_$(corner).lib build/nrb_chan/nrb_chan_$(corner).div4) \
+	build/nrb_chan/nrb_chan.lef
 
 $(PARTITION_VIEWS) &: build/nrb_chan/stamps/abstract
 	for corner in slow typical fast; do \
@@ -186,6 +187,7 @@ handoff: gds views $(TOP_VIEWS)
 	    cp build/$$level/$$level.lef $(foreach corner,$(VIEW_CORNERS),build/$$level/$${level}_$(corner).lib) $(HANDOFF)/$$level/ && \
 	    cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
 	done
+	cp $(foreach corner,$(VIEW_CORNERS),build/nrb_chan/nrb_chan_$(corner).div4) $(HANDOFF)/nrb_chan/
 	status=0; for level in $(LEVELS); do \
 	    view=$(HANDOFF)/$$level/$$level; \
 	    blocks=; test $$level = nrb_top && blocks="--block nrb_chan:$(HANDOFF)/nrb_chan/nrb_chan.gds:4"; \

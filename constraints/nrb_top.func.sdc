@@ -62,49 +62,77 @@ set_output_delay {*}$div2 -max $up_budget $up_out
 set_output_delay {*}$div2 -min 0 $up_out
 
 # div4_clk: command lanes
-# The lanes leave the partitions' div4 registers. Where the partitions are
-# read as views, the top has no register on div4_clk, and a delay on it counts
-# from the clock's source, the output of the top divider, which comes before
-# the mean arrival of the core registers that the divided clocks share. The
-# minimum is then moved back by that lead, the largest over the loaded
-# corners and 2 ps more, so that hold at these pins counts from the mean
-# arrival as at every other port. Before the tree both times are 0, and flat,
-# with the partitions' registers in, the delay has its reference pin: the
-# lead is 0 in both.
-proc div4_source_lead {div4} {
-    if {![info exists ::clock_tree_built] || !$::clock_tree_built || "-reference_pin" in $div4} {
+# The lanes leave the partitions' div4 registers, and their hold counts from
+# the mean arrival of div4 at those registers. Where the partitions are read
+# as views, the top has no div4 register, and a delay on div4_clk counts from
+# the top divider's output. Each channel's minimum is then moved back by the
+# lead of its partition's div4 registers over that output: the core clock's
+# arrival at the partition's clock pin, plus the partition's own mean div4
+# insertion, which is written beside each corner's timing view. With several
+# corners loaded the largest lead is taken. Before the tree both times are 0.
+# Flat timing, which sees the partitions' registers, sets these delays again
+# on each partition's own divided clock.
+proc partition_div4_insertion {library} {
+    set path [file rootname [get_property $library filename]].div4
+    if {![file readable $path]} {
+        error "partition_div4_insertion: no div4 insertion beside the view [get_name $library] ($path)"
+    }
+    set channel [open $path]
+    set insertion [string trim [read $channel]]
+    close $channel
+    if {![string is double -strict $insertion]} {
+        error "partition_div4_insertion: $path holds no number"
+    }
+    return $insertion
+}
+
+proc rising_arrival {pin clock options} {
+    with_output_to_variable text [list report_arrival {*}$options -digits 6 $pin]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "rising_arrival: no rising arrival of $clock at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+proc cmd_lane_lead {instance} {
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
         return 0
     }
     set source [get_pins u_clkgen/u_divider/u_div4_inv/Y]
+    set clock_pin [get_pins $instance/core_clk]
     set scenes [sta::scenes]
-    set lead 0
+    set lead {}
     foreach scene $scenes {
         if {[llength $scenes] == 1} {
-            set corner {}
             set options {}
+            set library [get_libs nrb_chan_*]
         } else {
-            set corner [$scene name]
-            set options [list -scene $corner]
+            set options [list -scene [$scene name]]
+            set library [get_libs nrb_chan_[$scene name]]
         }
-        with_output_to_variable text [list report_arrival {*}$options -digits 6 $source]
-        if {![regexp {\(div4_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-            error "div4_source_lead: no rising arrival of div4_clk at [get_full_name $source]"
+        if {[llength $library] != 1} {
+            error "cmd_lane_lead: expected one partition view, found [llength $library]"
         }
-        if {$corner eq {}} {
-            set mean [mean_clock_arrival core_clk]
-        } else {
-            set mean [mean_clock_arrival core_clk $corner]
-        }
-        set lead [expr {max($lead, $mean - ($early + $late) / 2 + 2)}]
+        set mean [expr {[rising_arrival $clock_pin core_clk $options] + [partition_div4_insertion $library]}]
+        set scene_lead [expr {$mean - [rising_arrival $source div4_clk $options]}]
+        set lead [expr {$lead eq {} ? $scene_lead : max($lead, $scene_lead)}]
     }
     return $lead
 }
+
 set div4 [at_mean_arrival div4_clk]
 set cmd_budget [expr {0.45 * 4 * $core_period}]
-set cmd_min [expr {-[div4_source_lead $div4]}]
 set cmd_out [get_ports ch*_cmd_*]
 set_output_delay {*}$div4 -max $cmd_budget $cmd_out
-set_output_delay {*}$div4 -min $cmd_min $cmd_out
+if {[llength [get_lib_cells -quiet */nrb_chan]]} {
+    foreach instance {u_chan0 u_chan1 u_chan2 u_chan3} channel {0 1 2 3} {
+        set lead [cmd_lane_lead $instance]
+        puts [format "cmd_lane_lead %s: %.1f ps" $instance $lead]
+        set_output_delay {*}$div4 -min [expr {-$lead}] [get_ports ch${channel}_cmd_*]
+    }
+} else {
+    set_output_delay {*}$div4 -min 0 $cmd_out
+}
 
 # pclk: APB
 set apb [at_mean_arrival pclk]

@@ -42,6 +42,14 @@ if {$routed} {
 }
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/${level}_$corner.lib
+
+# The view has one clock pin, so the top reads the mean insertion of the
+# partition's div4 registers, which launch the command lanes, from this file.
+if {$level eq "nrb_chan"} {
+    set insertion [open $build_dir/${level}_$corner.div4 w]
+    puts $insertion [format %.3f [mean_clock_arrival div4_clk]]
+    close $insertion
+}
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
 }

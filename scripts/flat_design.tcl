@@ -85,6 +85,19 @@ if {$mode eq "func"} {
         set_clock_uncertainty -hold 8 [get_clocks [list $div2 $div4]]
         set_propagated_clock [get_clocks [list $div2 $div4]]
     }
+
+    # COMMAND LANES
+    # Each channel's lanes leave its partition's div4 registers, so their
+    # delays count from the mean arrival of that partition's own div4 clock,
+    # in place of the top's div4_clk, which reaches no register here.
+    set cmd_budget [expr {0.45 * 4 * [get_property [get_clocks core_clk] period]}]
+    foreach instance $partitions {
+        set lanes [get_ports ch[string index $instance end]_cmd_*]
+        set div4 [at_mean_arrival div4_clk_$instance]
+        unset_output_delay -clock div4_clk $lanes
+        set_output_delay {*}$div4 -max $cmd_budget $lanes
+        set_output_delay {*}$div4 -min 0 $lanes
+    }
 }
 
 proc estimate_note {} {

@@ -34,6 +34,23 @@ foreach launch [all_clocks] {
     }
 }
 
+# COMMAND LANES
+# Hold at the command-lane pins counts from each partition's own div4 mean
+# arrival (flat_design.tcl), and is reported on its own line.
+set lanes_line ""
+if {$mode eq "func"} {
+    set paths [find_timing_paths -to [get_ports ch*_cmd_*] -path_delay min -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+        puts "flat_timing: no timed hold path to the command lanes"
+        exit 1
+    }
+    set lanes_hold [format %.1f [get_property [lindex $paths 0] slack]]
+    set lanes_line "command lanes ch*_cmd_*: worst hold $lanes_hold ps"
+    if {$lanes_hold < 0} {
+        incr failures
+    }
+}
+
 # REPORT
 set note [estimate_note]
 file mkdir build/flat
@@ -54,6 +71,10 @@ foreach row $rows {
 set worst_setup [format %.1f [worst_slack -max]]
 set worst_hold [format %.1f [worst_slack -min]]
 set summary "flat_timing $mode $corner: $checked clock pairs, $failures negative slacks, worst setup $worst_setup ps, worst hold $worst_hold ps"
+if {$lanes_line ne ""} {
+    puts $lanes_line
+    puts $report $lanes_line
+}
 if {$note ne ""} {
     append summary " $note"
 }
