@@ -14,7 +14,7 @@ FLOW_COMMON := flow/platform.tcl flow/common.tcl
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 .PHONY: all synth floorplan place cts route gds abstract views handoff images check-floorplan early \
-	ci-flow signoff clean-flow FORCE
+	ci-flow signoff release clean-flow FORCE
 all: gds
 
 design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
@@ -203,139 +203,36 @@ handoff: gds views $(TOP_VIEWS)
 ci-flow: route check-floorplan $(foreach level,$(LEVELS),check-route-$(level))
 
 # Every level rebuilt from a clean tree to GDS, then sign-off and the
-# project's own checks. The partition is judged before the tops, whose
+# project's own checks. The partition is judged before the top, whose
 # sign-off needs the partition's own pass on the same GDS, and each run's
-# figures are recorded in runs/signoff.csv. The ECO'd top is judged with
-# the release bars, which compare its figures with the recorded ones, so
-# its figures are recorded first, beside the partition's run, by the checks
-# that give them (a run can't record and apply the release bars at once).
-# The released top's sign-off and the ECO'd top's release run go side by
-# side, the own checks of the ECO'd top beside them (they read the ECO's own
-# extraction), and those of the released top after its sign-off, whose
-# extraction they read. Every step runs, and the target fails if any of
-# them fails.
+# figures are recorded in runs/signoff.csv. The own checks follow the top's
+# sign-off, whose extraction they read. Every step runs, and the target
+# fails if any of them fails.
 OWN_CHECKS := scan-shift reset-xcheck reset-xcheck-netlist equiv layout-metrics flat-timing clock-report
 # make runs a recipe line that names MAKE itself even under -n, and the
 # sign-off line below names sub-makes: through SUBMAKE, 'make -n signoff'
-# only prints it. (A dry run of the earlier recipe started the sign-off
-# runs, and stopped one that was running.)
+# only prints it.
 SUBMAKE = $(MAKE)
 SIGNOFF_JOBS ?= 8
-# The checks that give the ECO'd top's recorded figures.
-ECO_RECORD_CHECKS := lock,design,size,placement,routing,slack,corners,parasitics,exceptions,constrained,sdc,bench,power
-RECORD_JOBS ?= 6
-# The released and the ECO'd top are judged side by side.
-TOP_JOBS ?= 7
 
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) gds handoff
-	$(MAKE) eco
 	status=0; \
 	$(SUBMAKE) check-floorplan $(foreach level,$(LEVELS),check-route-$(level)) || status=1; \
-	signoff run signoff/nrb_top_eco.toml --record --only $(ECO_RECORD_CHECKS) -j $(RECORD_JOBS) \
-	    --out build/signoff/nrb_top_eco.record > build/signoff_nrb_top_eco_record.log 2>&1 & recorded=$$!; \
-	signoff run signoff/nrb_chan.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	wait $$recorded || status=1; \
-	tail -1 build/signoff_nrb_top_eco_record.log; \
-	signoff run signoff/nrb_top.toml -j $(TOP_JOBS) --record > build/signoff_nrb_top.log 2>&1 & released=$$!; \
-	signoff run signoff/nrb_top_eco.toml -j $(TOP_JOBS) --release > build/signoff_nrb_top_eco.log 2>&1 & patched=$$!; \
-	THREADS=1 $(SUBMAKE) eco-checks > build/eco_checks.log 2>&1 & eco_checks=$$!; \
-	wait $$released || status=1; \
+	for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	done; \
 	for check in $(OWN_CHECKS); do \
 	    $(SUBMAKE) $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
-	wait $$eco_checks || status=1; cat build/eco_checks.log; \
-	wait $$patched || status=1; \
-	cat build/signoff_nrb_top.log build/signoff_nrb_top_eco.log; \
 	exit $$status
 
-# FUNCTIONAL ECO
-# Release 1.1's routed top is the start of the ECO, and the patch in eco/
-# goes into a copy of the sources. The copy's build folder shares the
-# released partition and holds the ECO'd top as build/nrb_top, so the flow's
-# scripts and the project's own checks run there unchanged. The eco-* targets
-# below them are run in the copy.
-ECO := build/eco
-ECO_PATCH := eco/corrected_counter.patch
-ECO_SOURCES := Makefile ci.mk constraints designs doc eco flow model rtl scripts signoff sim tb tests tools
-ECO_MAKE := $(MAKE) -C $(ECO)/src
-
-.PHONY: eco-src eco eco-top eco-signoff eco-release eco-image eco-checks
-eco-src:
-	rm -rf $(ECO)/src.new
-	mkdir -p $(ECO)/src.new $(ECO)/build/nrb_top
-	cp -r $(ECO_SOURCES) $(ECO)/src.new/
-	patch -s -p1 -d $(ECO)/src.new < $(ECO_PATCH)
-	ln -s ../build $(ECO)/src.new/build
-	rm -rf $(ECO)/src
-	mv $(ECO)/src.new $(ECO)/src
-	ln -sfn ../../nrb_chan $(ECO)/build/nrb_chan
-
-# The released top, copied only when its content changed.
-eco: gds views eco-src
-	for file in final.odb final.def final.v; do \
-	    cmp -s build/nrb_top/$$file $(ECO)/build/nrb_top/release.$${file#final.} || \
-	        cp build/nrb_top/$$file $(ECO)/build/nrb_top/release.$${file#final.} || exit 1; \
-	done
-	$(ECO_MAKE) eco-top
-
-ECO_LIBS = $(shell echo 'source flow/platform.tcl; puts [cell_libs SS]' | tclsh)
-ECO_MACRO_LIBS = build/nrb_chan/nrb_chan_slow.lib $(shell echo 'source flow/platform.tcl; puts $$macro_libs' | tclsh)
-
-# The patch step is redone only when the netlists, views or its script
-# change, and the layout step when the patch or the layout scripts do.
-build/nrb_top/stamps/eco_patch: build/nrb_top/release.v build/nrb_top/synth.v build/nrb_chan/nrb_chan_slow.lib \
-	    flow/eco_patch.py FORCE
-	$(call write_stamp,$(ECO_LIBS) $(ECO_MACRO_LIBS))
-
-build/nrb_top/eco/patch.tsv: build/nrb_top/stamps/eco_patch
-	@mkdir -p build/nrb_top/eco build/nrb_top/logs
-	python3 flow/eco_patch.py --routed build/nrb_top/release.v --revised build/nrb_top/synth.v \
-	    $(foreach lib,$(ECO_LIBS),--lib $(lib)) $(foreach lib,$(ECO_MACRO_LIBS),--macro-lib $(lib)) \
-	    --out build/nrb_top/eco/patch.tsv --report build/nrb_top/eco/patch.txt --work build/nrb_top/eco/proof \
-	    > build/nrb_top/logs/7_0_eco_patch.log 2>&1
-
-build/nrb_top/stamps/function_eco: build/nrb_top/release.odb build/nrb_top/release.v build/nrb_top/eco/patch.tsv \
-	    $(nrb_top_sdc) $(nrb_top_shift_sdc) $(FLOW_COMMON) flow/nrb_top/level.tcl flow/function_eco.tcl \
-	    flow/eco_place.py flow/function_shift_hold.tcl flow/wire_ops.tcl flow/scan.tcl $(PNR_FILES) FORCE
-	$(call write_stamp,)
-
-build/nrb_top/eco/final.done: build/nrb_top/stamps/function_eco
-	@mkdir -p build/nrb_top/eco build/nrb_top/logs
-	LEVEL=nrb_top SDC_FILE=$(nrb_top_sdc) ECO_SHIFT_SDC=$(nrb_top_shift_sdc) ECO_PNR="$(PNR)" \
-	    $(PNR) flow/function_eco.tcl > build/nrb_top/logs/7_1_function_eco.log 2>&1
-	LEVEL=nrb_top EXTRA_LEFS="$(nrb_top_lefs)" EXTRA_GDS="$(nrb_top_gds)" $(PYTHON_EXE) flow/gds.py \
-	    > build/nrb_top/logs/7_2_gds.log 2>&1
-	for corner in $(VIEW_CORNERS); do \
-	    LEVEL=nrb_top STAGE=final CORNER=$$corner SDC_FILE=constraints/nrb_top.func.sdc \
-	        $(PNR) flow/abstract.tcl > build/nrb_top/logs/abstract_$$corner.log 2>&1 || exit 1; \
-	done
-	touch $@
-
-eco-top: build/nrb_top/eco/final.done
-
-# Sign-off of the ECO'd top runs here, since its configuration names the
-# copy's files, and the own checks run in the copy on its build.
-eco-signoff:
-	signoff run signoff/nrb_top_eco.toml -j $(SIGNOFF_JOBS) --record
-
-# The release run of the ECO'd top, after make signoff has recorded its
-# figures (a run can't both record and apply the release bars).
-eco-release:
-	signoff run signoff/nrb_top_eco.toml -j $(SIGNOFF_JOBS) --release
-
-# The picture of the ECO'd top. In the copy, final.odb is the ECO's, so the
-# picture is drawn without the copy's rule for it, which would lay the
-# patched design out again from synthesis.
-eco-image: eco
-	cd $(ECO)/src && LEVEL=nrb_top STAGE=final WIDTH=900 $(PICTURE) flow/image.tcl \
-	    > build/nrb_top/logs/final_small_image.log 2>&1
-	cp $(ECO)/build/nrb_top/final_900.png doc/images/nrb_top_eco_small.png
-
-eco-checks:
-	status=0; for check in $(OWN_CHECKS); do \
-	    $(ECO_MAKE) $$check || { echo "own check failed on the ECO'd top: $$check"; status=1; }; \
+# The release bars, after make signoff has recorded the figures (a run can't
+# both record and apply them).
+release:
+	status=0; for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/$$level.release || status=1; \
 	done; exit $$status
 
 # PICTURES
@@ -358,7 +255,7 @@ images: doc/images/nrb_chan_placed.png doc/images/nrb_top_placed.png \
 	doc/images/nrb_chan_routed.png doc/images/nrb_top_routed.png doc/images/nrb_top_small.png
 
 clean-flow:
-	rm -rf $(foreach level,$(LEVELS),build/$(level)) $(ECO)
+	rm -rf $(foreach level,$(LEVELS),build/$(level))
 
 # VERIFICATION SCRIPTS
 # Each reads the latest stage of every level, or the sign-off output once it exists.
@@ -398,12 +295,6 @@ flat-timing: flat-estimates
 
 clock-report: flat-estimates
 	$(PNR) scripts/clock_report.tcl
-
-# The functional ECO's copy of routed wires, on the routed top's clock
-# nets, with one bad copy that it must tell apart.
-.PHONY: wire-ops-test
-wire-ops-test: build/nrb_top/5_2_route.odb
-	$(PNR) tests/wire_ops_roundtrip.tcl
 
 # The clock report run once on a copy of the routed top with one register's
 # clock pin tied low: it must fail and name that register.

@@ -1,17 +1,17 @@
 # CONTINUOUS INTEGRATION
 # The checks that every landing must pass, each level at full size. The
-# benches, the ECO's checks and the flow are independent, so they run side
-# by side, and the early and equivalence checks follow the flow.
+# benches and the flow are independent, so they run side by side, and the
+# early and equivalence checks follow the flow.
 # The bench runs set CI's time: each compiles the testbench three times
 # (bench, coverage, mutants), and two functions of the compiled testbench
 # take the compiler about 19 minutes each on one core. The flow takes
-# about 17 minutes on 6 threads, so it gets 3 and the three bench runs 4
+# about 17 minutes on 6 threads, so it gets 3 and the two bench runs 4
 # cores each.
 CI_OUT := build/ci
 CI_JOBS ?= 4
 CI_THREADS ?= 3
 
-.PHONY: ci ci-steps test-model bench bench-eco ci-layout
+.PHONY: ci ci-steps test-model bench ci-layout
 test-model:
 	python3 -m pytest -q tests/test_model.py
 
@@ -20,16 +20,11 @@ bench-%: FORCE
 
 bench: bench-nrb_chan bench-nrb_top
 
-# The ECO's RTL, model and bench are in the patched copy of the sources.
-bench-eco: eco-src
-	signoff run signoff/nrb_top_eco.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) \
-	    --out $(CI_OUT)/bench-nrb_top_eco
-
 ci-layout:
 	$(MAKE) THREADS=$(CI_THREADS) ci-flow
-	$(MAKE) THREADS=$(CI_THREADS) early equiv wire-ops-test
+	$(MAKE) THREADS=$(CI_THREADS) early equiv
 
-ci-steps: test-model bench bench-eco ci-layout
+ci-steps: test-model bench ci-layout
 
 ci:
-	$(MAKE) -j 5 --output-sync=target ci-steps
+	$(MAKE) -j 4 --output-sync=target ci-steps
