@@ -40,7 +40,9 @@ chc_rx_tag[1:0]        in    div2      low two bits of the command's sequence
                                        number, valid with chc_rx_sof
 chc_rx_valid           in    div2      beat valid                                   ignored
 chc_cmd_data[7:0]      out   div4      command byte                                 undefined
-chc_cmd_sof            out   div4      first byte of a command                      0
+chc_cmd_sof            out   div4      first byte of a command                      0 from the third
+                                                                                    div4 edge after
+                                                                                    rst_n falls
 chc_cmd_valid          out   div4      byte valid                                   0
 chc_phase[1:0]         out   core      channel c's divider count                    keeps counting
 up_data[127:0]         out   div2      frame beat                                   undefined
@@ -96,7 +98,9 @@ A divided clock can rise at edge 13 after a shorter low phase than usual
 17 and div4 at edge 18. Every port
 register is held in reset through this window (see *Resets and
 transfers*), so no transfer is affected, but a neighbour must take its
-alignment from the phase outputs only after edge 18.
+alignment from the phase outputs only after edge 18. If ``rst_n`` falls
+again before edge 18, the phase outputs are not specified until edge 18
+after the next release. All five counts stay equal.
 
 Port budgets count from the mean clock arrival of the level's registers
 on the port's clock. *Bellbird-NRB constraints*, Port budgets, gives the
@@ -120,7 +124,8 @@ Command lane
 Each command is four bytes on four consecutive div4 cycles, with
 ``chc_cmd_valid`` high on all four and ``chc_cmd_sof`` on the first. There
 is no ready signal. At least one div4 cycle with ``chc_cmd_valid`` low
-separates commands.
+separates commands. ``chc_cmd_sof`` and ``chc_cmd_data`` are read only
+while ``chc_cmd_valid`` is high.
 
 =====  ==========================================================
 Byte   Content
@@ -163,8 +168,9 @@ effect at the edge that ends the access cycle.
 An access to an address that is not in the register map, or not word
 aligned, gets ``apb_pslverr`` high, reads 0 and writes nothing. All 12
 address bits are decoded, so the map is not repeated. A write to a
-read-only register is ignored without an error. ``apb_prdata`` is 0 in
-write transfers and in cycles without ``apb_psel``.
+read-only register is ignored without an error. ``apb_prdata`` is valid
+only in the access cycle of a read, and is 0 in the access cycle of a
+write.
 
 Registers
 ---------
@@ -303,8 +309,8 @@ Beats of several channels ready                round-robin from the channel afte
 A codeword arrives with no buffer reserved     dropped, counted as unreserved (no reservation can
                                                match its tag)
 A first beat while a codeword is received      the codeword is counted short. If the tag matches
-and its tag matches no reservation             nothing, the new codeword also counts as
-                                               unreserved, both in the same update
+into a reserved buffer and its tag matches no  nothing, the new codeword also counts as
+reservation                                    unreserved, both in the same update
 A first beat in the cycle in which a           the timeout waits until no first beat is between
 reservation times out                          lookup and apply, so a first beat that matches the
                                                expired reservation still takes it and the timeout
@@ -356,10 +362,11 @@ Release of ``rst_n``                           the top's divided registers (upst
                                                decoding and framing
 Release of ``presetn``                         ``apb_pready`` rises at the third pclk edge after the
                                                release, and a transfer held in its access cycle
-                                               completes then. The reset configuration (every
-                                               channel disabled) reaches the core side in the first
-                                               round after the second edge, and the first status copy
-                                               sets no interrupt
+                                               completes then. A read held in its access cycle
+                                               returns the register's value after the reset. The
+                                               reset configuration (every channel disabled) reaches
+                                               the core side in the first round after the second
+                                               edge, and the first status copy sets no interrupt
 Both resets together or in any order           each domain behaves as above. Neither reset needs the
                                                other
 =============================================  =====================================================
@@ -414,6 +421,13 @@ The partition's ``rst_n`` and ``div_run`` are registered once at the pin.
 Its divided port registers take the reset one register later, on a core
 edge at which the count becomes odd, so that it never moves on a divided
 edge.
+
+``rst_n`` and ``div_run`` follow the sequence that ``nrb_top`` drives, and
+no other is specified. With edges counted from the release of the top's
+``rst_n``, the partition's ``rst_n`` falls at the first core edge after
+the top's ``rst_n`` falls and rises at edge 64. ``div_run`` is low in the
+four core cycles that begin at edges 11 to 14, so it rises 49 core cycles
+before ``rst_n``.
 
 Link
 ~~~~

@@ -110,11 +110,12 @@ Threshold
 
 Results
   The status is *clean* (count 0), *corrected* (1 to 24 with a zero
-  syndrome) or *failed*. The syndrome weight before decoding is the number
-  of ones in ``S`` after the load, and after decoding the number at the
-  end (zero unless failed). The payload of a clean or corrected codeword is
-  the working copy's block columns 0 to 111 after the decode; that of a
-  failed codeword is block columns 0 to 111 as received.
+  syndrome) or *failed*. A failed codeword reports 24 iterations. The
+  syndrome weight before decoding is the number of ones in ``S`` after the
+  load, and after decoding the number at the end (zero unless failed). The
+  payload of a clean or corrected codeword is the working copy's block
+  columns 0 to 111 after the decode; that of a failed codeword is block
+  columns 0 to 111 as received.
 
 Because the column updates of adjacent columns touch different rows, the
 RTL's two-cycle loop gives exactly the result of this serial description.
@@ -178,10 +179,12 @@ drop in the channel's status registers:
 * A first beat whose tag matches no waiting reservation starts a codeword
   that is dropped whole. The first beat counts as *unreserved* and the
   others as stray beats.
-* A first beat that arrives before the 512th beat of the codeword being
-  received ends that codeword, which is dropped and counts as *short*.
-  Its buffer is freed and an engine that had started to load it is
-  stopped. The new first beat is then handled by the rules above.
+* A first beat that arrives before the 512th beat of a codeword being
+  received into a reserved buffer ends that codeword, which is dropped and
+  counts as *short*. Its buffer is freed and an engine that had started to
+  load it is stopped. A codeword that is already being dropped and is
+  ended this way counts nothing more. The new first beat is then handled
+  by the rules above.
 * Beats with ``rx_valid`` high that belong to no codeword (before any
   first beat, after the 512th beat, or in a dropped codeword) are
   dropped and each counts as a *stray* beat. A codeword that runs past
@@ -189,7 +192,11 @@ drop in the channel's status registers:
   count as stray.
 * A reservation that has waited 8,192 core cycles from its command's
   first byte without a first beat is retired, its buffer is freed, and it
-  counts as *lost*.
+  counts as *lost*. At the pins, a command's reservation can be taken by
+  a first beat sampled from four core cycles before the div4 edge that
+  shows the command's first byte. A first beat sampled up to 8,188 core
+  cycles after that edge takes the reservation, and one sampled later
+  finds it retired and counted lost.
 
 A retired reservation keeps its sequence number: the sequence numbers in
 the headers then show the gap.
@@ -226,6 +233,10 @@ The model checked every repeating order of six codewords at 10 to 14
 iterations with a PHY latency of 200, and none that meets the condition
 falls below one codeword per 1,024 cycles. The margin is thin: an order
 with a decode of 14 holds only up to a latency of about 220.
+
+With one engine per channel (``NUM_ENGINES`` = 1) the rate holds while
+every decode takes at most 5 iterations, with the same PHY latency. The
+engine is then busy for about 997 of every 1,024 cycles.
 
 The workload test runs a mix of 10 to 14 iterations with a mean of 12
 under this condition. A decode beyond it (a failure holds its buffer for
