@@ -81,8 +81,16 @@ Buffer states
 Dispatch
   A RECEIVING buffer with at least 171 words written, or a FULL one, is
   waiting. The oldest waiting codeword (by sequence order) goes to the
-  first free engine, engine 0 first when both are free. ``u_bufctl``
-  pulses ``start`` with the buffer number and the threshold.
+  engine that can load it first, because an engine loads a buffer word
+  only once the unload has read that slice of its previous working copy.
+  That is a free engine whose previous copy the unload has read (no copy
+  pending), engine 0 when both qualify. When no such engine is free, it
+  is the free engine whose copy the unload reads first: the copy with
+  more slices read, on equal counts the one already taken from the
+  completion queue, and of two queued copies the one at the head.
+  ``u_bufctl`` takes ``ul_pending`` and ``ul_read`` from ``u_unload`` for
+  this choice, and pulses ``start`` with the buffer number and the
+  threshold.
 
 Buffer ports
   A buffer has one port. In its write slot the port belongs to ``u_rx``;

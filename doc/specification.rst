@@ -21,11 +21,17 @@ threshold and sets its enable bit. The channel's sequencer then sends one
 read command per codeword on the command lane, taking the enabled dies in
 turn, as long as one of its three receive buffers is free. The PHY returns
 the codewords in command order. Each codeword is written into the receive
-buffer reserved for it, loaded into the first free bit-flip engine while
-its last third arrives, and decoded. The information part of the codeword
+buffer reserved for it, loaded into a free bit-flip engine while its
+last third arrives, and decoded. The information part of the codeword
 (block columns 0 to 111) then goes to the top over the channel's link,
 after a descriptor beat, and leaves the upstream port as a frame of 114
 beats: header, 112 payload beats and a CRC trailer.
+
+An engine whose working copy the link has not yet taken gets a codeword
+only when no other engine is idle. Its load then follows that unload, so
+a newer codeword on the other engine can end first and leave first. A
+buffer stays held while the link is stopped, so the rate in *Throughput*
+assumes an upstream port that keeps up.
 
 The code
 --------
