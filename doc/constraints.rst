@@ -68,15 +68,19 @@ matched to ours. The minimum delay is 0, so every clocked port keeps its
 hold check.
 
 The command lanes at the top are the exception. They leave the partitions'
-div4 registers, and where the partitions are read as timing views the top
-has no register on ``div4_clk``. Their delay then counts from the clock's
-source, the top divider's output, which comes about 360 ps before the mean
-arrival of the core registers at SS (run ``top_cmd_lead``). The SDC measures that lead at every
-loaded corner once the tree is built, and moves the minimum delay of
-``ch*_cmd_*`` back by the largest lead and 2 ps more, so that hold at these
-pins counts from the mean arrival like every other port. Before the tree,
-and in flat timing where the partitions' registers are present, the lead is
-0.
+div4 registers, and their hold counts from the mean arrival of div4 at
+those registers. Where the partitions are read as timing views, the top has
+no register on ``div4_clk``, and a delay on it counts from the clock's
+source, the top divider's output. The SDC then moves each channel's minimum
+delay back by the lead of its partition's div4 registers over that output:
+the core clock's arrival at the partition's clock pin plus the partition's
+own mean div4 insertion. The flow writes that insertion beside each
+corner's timing view (``nrb_chan_slow.div4`` and so on), the hand-off
+carries it, and the SDC stops if it is missing. With several corners
+loaded the largest lead is taken, and before the tree the lead is 0. Flat
+timing declares each partition's divided clocks and sets the lanes' delays
+again on its own ``div4_clk``, with the reference pin at its mean arrival,
+so the minimum there is 0 as at every other port.
 
 Top level, func mode:
 
