@@ -52,7 +52,7 @@
       "+test=drops",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_both",
+      "+test=reset_both +then=dispatch",
       "+test=worstorder",
       "+test=scanclock",
       "+test=reset_rules +then=corners +verilator+rand+reset+2 +verilator+seed+2"

@@ -56,7 +56,7 @@
       "+test=drops",
       "+test=reset_core +then=counter_reset",
       "+test=reset_apb",
-      "+test=reset_both",
+      "+test=reset_both +then=dispatch",
       "+test=worstorder",
       "+test=scanclock +then=corrected_stream",
       "+test=reset_rules +then=corners +verilator+rand+reset+2 +verilator+seed+1"

@@ -88,6 +88,20 @@ def single_row_plan(rng, channel):
     return [Draw("row", row, 1) for row in SINGLE_ROWS[channel]]
 
 
+# Channel c's codewords 3 and 4 at threshold 2: the first is corrected on the
+# update of block column 79 in the first iteration, the second in the tenth
+# iteration. The rest are clean. Every channel gets the same plan.
+DISPATCH_THRESHOLD = 2
+DISPATCH_COLUMNS = 80
+
+
+def dispatch_plan(rng, channel):
+    clean = Draw("random", 0, DISPATCH_THRESHOLD)
+    early = Draw("leading", DISPATCH_COLUMNS, DISPATCH_THRESHOLD, iterations=1)
+    late = Draw("random", 8, DISPATCH_THRESHOLD, iterations=10)
+    return [clean, clean, clean, early, late, clean, clean, clean]
+
+
 SETS = {
     "basic": lambda rng, channel: [0, 1, 2, 5, 10, 24],
     "random": lambda rng, channel: [None] * 8,
@@ -98,6 +112,7 @@ SETS = {
     "dense": dense_plan,
     "thresholds": threshold_plan,
     "singlerow": single_row_plan,
+    "dispatch": dispatch_plan,
 }
 
 
@@ -157,6 +172,14 @@ def single_row_bits(rng, row):
     return [(INFO_COLUMNS + int(index) // Z, int(index) % Z) for index in np.nonzero(parity)[0]]
 
 
+# Three errors below block column `columns`, one of them in its last column.
+def leading_bits(rng, columns):
+    bits = {(columns - 1, rng.randrange(Z))}
+    while len(bits) < 3:
+        bits.add((rng.randrange(columns - 1), rng.randrange(Z)))
+    return sorted(bits)
+
+
 def drawn_bits(rng, entry):
     if entry.kind == "row":
         return single_row_bits(rng, entry.size)
@@ -166,6 +189,8 @@ def drawn_bits(rng, entry):
         return easy_bits(rng, entry.size, entry.threshold)
     if entry.kind == "heavy":
         return saturating_bits(rng, entry.size)
+    if entry.kind == "leading":
+        return leading_bits(rng, entry.size)
     return random_pattern(rng, entry.size)
 
 
@@ -176,6 +201,8 @@ def wanted(entry, result):
         return result.status == FAILED and result.weight_after != result.weight_before
     if entry.kind == "easy":
         return entry.threshold >= 5 or result.status == CORRECTED
+    if entry.iterations:
+        return result.status == CORRECTED and result.iterations == entry.iterations
     return True
 
 

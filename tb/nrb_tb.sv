@@ -801,6 +801,63 @@ module nrb_tb;
         check_buffers_free();
     endtask
 
+    // DISPATCH ORDER
+    // up_ready stays low from the start, so frames 0 and 1 fill the staging buffer, and its stop level halts the
+    // link of channel 0 inside frame 2 while the unload still reads engine 0's copy of codeword 2. Codeword 3 must
+    // then load into engine 1, which has no copy left to send, and its one-iteration decode must free its buffer
+    // for the seventh command long before the tenth iteration of codeword 4 does. Once up_ready rises, frame 3
+    // must leave ahead of frame 4.
+    localparam int DISPATCH_LATENCY = 20;
+    localparam int DISPATCH_BOUND   = 1040 + 128 + 20;     // one-iteration buffer hold past the last word, one command
+
+    task automatic test_dispatch();
+        longint last_beat;
+        longint deadline;
+        longint command_delay;
+        int     position [2] = '{-1, -1};
+        string  order = "";
+
+        use_set("dispatch", DISPATCH_LATENCY, DISPATCH_LATENCY);
+        order_checked = 1;
+        ready_mode = READY_NEVER;
+        set_config(0, 4'hF, 3'd2);
+        set_enable(4'h1);
+
+        // seventh command with up_ready low
+        wait_first_beat(0, 3);
+        last_beat = first_beats[0][3] + 2 * (CODEWORD_BEATS - 1);
+        deadline = last_beat + 4 * DISPATCH_BOUND;
+        while (!(commands_sent[0] == 6 && cmd_valid[0] === 1'b1 && cmd_sof[0] === 1'b1) && cycle <= deadline) begin
+            @(posedge core_clk);
+        end
+        command_delay = cycle - last_beat;
+        $display("dispatch: seventh command %0d core cycles after the last beat of codeword 3", command_delay);
+        if (command_delay > DISPATCH_BOUND) begin
+            error($sformatf("dispatch: seventh command %0d core cycles after codeword 3, expected %0d at most",
+                            command_delay, DISPATCH_BOUND));
+        end
+
+        // frames once up_ready rises
+        ready_mode = READY_ALWAYS;
+        wait_commands(0, 8, 20000);
+        set_enable(4'h0);
+        wait_drained(60000);
+        check_counters();
+        for (int index = 0; index < frame_order[0].size(); index++) begin
+            order = {order, $sformatf(" %0d", frame_order[0][index])};
+            if (frame_order[0][index] == 3) begin
+                position[0] = index;
+            end
+            if (frame_order[0][index] == 4) begin
+                position[1] = index;
+            end
+        end
+        $display("dispatch: frames left in the order%s", order);
+        if (position[0] < 0 || position[1] < 0 || position[0] > position[1]) begin
+            error($sformatf("dispatch: frames left in the order%s, frame 3 must leave ahead of frame 4", order));
+        end
+    endtask
+
     // APB REGISTERS
     task automatic test_apb();
         logic [31:0] value;
@@ -1574,6 +1631,7 @@ module nrb_tb;
             "corners":          test_corners();
             "counter_reset":    test_counter_reset();
             "corrected_stream": test_corrected_stream();
+            "dispatch":         test_dispatch();
             default:            error($sformatf("unknown test %s", name));
         endcase
     endtask

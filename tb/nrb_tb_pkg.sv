@@ -120,6 +120,7 @@ package nrb_tb_pkg;
     longint    reset_stray_edges [CHANNELS][$];
     expected_t expected [CHANNELS][$];
     int        frames_seen [CHANNELS];
+    int        frame_order [CHANNELS][$];   // sequence numbers of the frames that have left, in order
     int        failed_seen [CHANNELS];
     int        corrected_seen [CHANNELS];
     bit        frame_open [CHANNELS];
@@ -184,6 +185,7 @@ package nrb_tb_pkg;
         first_beats[channel].delete();
         expected[channel].delete();
         frames_seen[channel] = 0;
+        frame_order[channel].delete();
         failed_seen[channel] = 0;
         corrected_seen[channel] = 0;
         stray_low[channel] = 0;

@@ -153,6 +153,7 @@ module nrb_tb_sink (
                 frame_iterations[channel][current[channel].ordinal] = header_seen[channel][31:24];
             end
             frames_seen[channel]++;
+            frame_order[channel].push_back(header_seen[channel][7:0]);
             if (header_seen[channel][23:16] == STATUS_FAILED) begin
                 failed_seen[channel]++;
             end

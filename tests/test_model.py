@@ -265,6 +265,23 @@ def test_dense_set_is_rich():
         assert all(i >= 8 for i, s in zip(iterations, status) if s == CORRECTED)
 
 
+# Codeword 3 is corrected on the update of block column 79 in the first
+# iteration and codeword 4 in the tenth, so that codeword 3's buffer is freed
+# long before codeword 4's when both are decoded at once.
+def test_dispatch_set_orders_decodes():
+    for channel in range(gen_vectors.CHANNELS):
+        beats = read_hex(CASES / "dispatch" / f"rx_ch{channel}.hex")
+        frames = read_hex(CASES / "dispatch" / f"frames_ch{channel}.hex")
+        index = read_hex(CASES / "dispatch" / f"index_ch{channel}.hex")
+        thresholds = read_hex(CASES / "dispatch" / f"threshold_ch{channel}.hex")
+        assert [entry >> 24 & 0xFF for entry in index] == [0, 0, 0, 1, 10, 0, 0, 0]
+        assert set(thresholds) == {gen_vectors.DISPATCH_THRESHOLD}
+        received = [sum(beats[512 * 3 + 4 * j + n] << (32 * n) for n in range(4)) for j in range(code.INFO_COLUMNS)]
+        payload = frames[114 * 3 + 1:114 * 3 + 1 + code.INFO_COLUMNS]
+        columns = [j for j in range(code.INFO_COLUMNS) if received[j] != payload[j]]
+        assert max(columns) == gen_vectors.DISPATCH_COLUMNS - 1
+
+
 def index_status(name, channel):
     return [entry >> 16 & 0xFF for entry in read_hex(CASES / name / f"index_ch{channel}.hex")]
 
