@@ -151,6 +151,19 @@ foreach clock $clock_divided_clocks pin $divided_clock_pins {
     }
 }
 
+proc eco_route {} {
+    global report_dir bottom_layer top_layer fill_cells
+    remove_fillers
+    detailed_placement
+    global_route -congestion_report_file $report_dir/eco_congestion.rpt
+    detailed_route -output_drc $report_dir/eco_route_drc.rpt -bottom_routing_layer $bottom_layer \
+        -top_routing_layer $top_layer -verbose 1
+    hook route
+    filler_placement $fill_cells
+    global_connect
+    extract_both
+}
+
 # ROUNDS
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     set errors {}
@@ -173,15 +186,83 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         set loads [group_loads $name $default]
         retrim $name $loads $measured [expr {[plan_mean $measured] + $error}] [pins_centroid $loads]
     }
-    remove_fillers
-    detailed_placement
-    global_route -congestion_report_file $report_dir/eco_congestion.rpt
-    detailed_route -output_drc $report_dir/eco_route_drc.rpt -bottom_routing_layer $bottom_layer \
-        -top_routing_layer $top_layer -verbose 1
-    hook route
-    filler_placement $fill_cells
-    global_connect
-    extract_both
+    eco_route
+}
+
+# EARLY LEAVES
+# The partition's core window runs from its earliest register to the
+# crossing flops, which the tree stage pads to the late edge. Routed, it
+# came out 64 to 68 ps wide against 60, with some twenty leaves 10 to 23 ps
+# under the mean. Each leaf whose registers sit before the
+# window's goal from the latest gets at least one buffer, where its own
+# latest register stays clear of the window's late edge, so the latest
+# register does not move.
+if {[info exists clock_window_goal]} {
+    set latencies {}
+    foreach pin $core_sinks {
+        dict set latencies [get_full_name $pin] [plan_latency $pin]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $latencies]]
+    set earliest [tcl::mathfunc::min {*}[dict values $latencies]]
+    set floor [expr {$latest - $clock_window_goal}]
+    set leaves {}
+    foreach pin $core_sinks {
+        dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    set shifts {}
+    dict for {net pins} $leaves {
+        set values [lmap pin $pins {dict get $latencies [get_full_name $pin]}]
+        set low [tcl::mathfunc::min {*}$values]
+        if {$low >= $floor} {
+            continue
+        }
+        set room [expr {$latest - 2.0 - [tcl::mathfunc::max {*}$values]}]
+        if {$room >= 22.0} {
+            dict set shifts $net [expr {min($room, max($floor - $low, 12.0))}]
+        }
+    }
+    puts [format "eco: core window %.1f ps (%.1f to %.1f), %d leaves padded toward %.1f" \
+        [expr {$latest - $earliest}] $earliest $latest [dict size $shifts] $floor]
+    if {[dict size $shifts] > 0} {
+        estimate_parasitics -placement
+        set index 0
+        dict for {net shift} $shifts {
+            set pins [dict get $leaves $net]
+            pad_to_target early_leaf_$index $pins $pins [expr {[plan_mean $pins] + $shift}] [pins_centroid $pins]
+            incr index
+        }
+        eco_route
+        set values [lmap pin $core_sinks {plan_latency $pin}]
+        puts [format "eco: core window now %.1f ps" [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+    }
+}
+
+# SETUP AFTER THE TRIM
+# The trim delays clock roots and leaves after the route stage's repair. At
+# the top a 26 ps chain on the core root left div_run 3.1 ps short into the
+# divider count, which sits on the tap, so setup is repaired once more on
+# the routed layout, a few cells at a time. Repair leaves the registers'
+# thresholds alone, and div_run's SDFHx1 took 104 ps from clock to output,
+# so the launch registers of paths still short then go to their SLVT twins,
+# which share footprint and pins.
+set trimmed_setup [worst_slack -max]
+if {$trimmed_setup < $routed_setup_margin} {
+    repair_timing -setup -setup_margin $routed_setup_margin -few_cells
+    eco_route
+    set swapped {}
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+        set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+        if {$cell eq ""} {
+            continue
+        }
+        set master [get_property [get_lib_cells -of_objects $cell] name]
+        if {[regexp {^(SDFH\w+)_ASAP7_75t_(R|L)$} $master -> base vt] && [lsearch -exact $swapped [get_full_name $cell]] < 0} {
+            replace_cell $cell [lindex [get_lib_cells */${base}_ASAP7_75t_SL] 0]
+            lappend swapped [get_full_name $cell]
+        }
+    }
+    puts [format "eco: setup after the trim %.1f ps, repaired to %.1f, %d launch registers to SLVT: %s" \
+        $trimmed_setup [worst_slack -max] [llength $swapped] [join $swapped {, }]]
 }
 
 # TEST CONTROL TREES
@@ -330,9 +411,10 @@ if {$start_share > $slvt_goal} {
     set start_wns [worst_slack -max]
     set swapped 0
     set margin $vt_recovery_margin
+    set batch_size $vt_recovery_batch
     while {100.0 * $sl / $total > $slvt_goal && $margin < 1000} {
         set need [expr {int(ceil($sl - $slvt_goal * $total / 100.0))}]
-        set batch [lrange [vt_candidates $margin] 0 [expr {min($need, $vt_recovery_batch) - 1}]]
+        set batch [lrange [vt_candidates $margin] 0 [expr {min($need, $batch_size) - 1}]]
         if {[llength $batch] == 0} {
             break
         }
@@ -342,12 +424,19 @@ if {$start_share > $slvt_goal} {
             lappend undo [list $name [get_lib_cells -of_objects [get_cells $name]]]
             replace_cell $name $lvt
         }
+        # A rejected batch is halved first: a few cells on one path can cost
+        # the whole batch. The margin rises only once batches are small.
         if {[worst_slack -max] < $start_wns - 1.0} {
             foreach entry $undo {
                 replace_cell {*}$entry
             }
-            set margin [expr {$margin + 20}]
-            puts "eco: a batch of [llength $batch] threshold swaps cost setup, taken back; margin now $margin ps"
+            if {$batch_size > 25} {
+                set batch_size [expr {$batch_size / 2}]
+            } else {
+                set margin [expr {$margin + 20}]
+                set batch_size $vt_recovery_batch
+            }
+            puts "eco: a batch of [llength $batch] threshold swaps cost setup, taken back; batch now $batch_size, margin $margin ps"
             continue
         }
         incr swapped [llength $batch]

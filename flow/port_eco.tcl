@@ -96,6 +96,48 @@ proc hold_chain {port} {
     return $chain
 }
 
+# The hold buffers in a single line in front of an output's port buffer,
+# nearest the port buffer first.
+proc output_hold_chain {port} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    set buffer [$net getFirstOutput]
+    if {$buffer eq "NULL"} {
+        return {}
+    }
+    set chain {}
+    set inst [$buffer getInst]
+    while {1} {
+        set in_net ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set in_net [$iterm getNet]
+            }
+        }
+        if {$in_net eq "" || $in_net eq "NULL" || [llength [$in_net getITerms]] != 2} {
+            break
+        }
+        set driver [$in_net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        if {![string match hold* [$inst getName]] || ![string match {BUF*} [[$inst getMaster] getName]]} {
+            break
+        }
+        lappend chain $inst
+    }
+    return $chain
+}
+
+proc port_slack {port check corner} {
+    set paths [find_timing_paths -to $port -path_delay $check -corner $corner]
+    if {[llength $paths] == 0} {
+        return ""
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
 # A buffer is taken out by moving its loads onto its input net.
 proc take_out {inst} {
     set in_net ""
@@ -154,6 +196,47 @@ foreach port [concat [all_inputs] [all_outputs]] {
         puts [format "port eco: %s flat setup %.1f ps, %d hold buffers of %d taken out (%d wanted, hold allows %d)" \
             $name $setup $count [llength $chain] $need $room]
         if {$count < $need} {
+            lappend left $name
+        }
+    }
+    # An output whose flat setup is short loses hold buffers one at a time
+    # while its flat hold, moved by what this session measures for each,
+    # stays above its floor; a buffer that would break it goes back. The
+    # bounds above are too coarse for a port whose window is a buffer wide
+    # (up_phase: one of its two hold buffers gives 28 ps at SS).
+    if {!$input && $setup ne "none" && $setup < $port_eco_setup_margin} {
+        set hold [figure $name fast hold]
+        set taken 0
+        estimate_parasitics -placement
+        foreach inst [output_hold_chain $port] {
+            set master [[$inst getMaster] getName]
+            set port_buffer [[[[ord::get_db_block] findBTerm $name] getNet] getFirstOutput]
+            set before_hold [port_slack $port min fast]
+            set before_setup [port_slack $port max slow]
+            take_out $inst
+            estimate_parasitics -placement
+            set moved [expr {[port_slack $port min fast] - $before_hold}]
+            if {$hold + $moved < $port_eco_output_hold_floor} {
+                set input_pin [get_pins [[$port_buffer getInst] getName]/[[$port_buffer getMTerm] getName]]
+                foreach pin [get_pins -of_objects [get_cells [[$port_buffer getInst] getName]] -filter "direction == input"] {
+                    set input_pin $pin
+                }
+                insert_buffer -load_pins $input_pin -buffer_cell [get_lib_cells */$master] \
+                    -buffer_name port_eco_hold -net_name port_eco_hold_net
+                estimate_parasitics -placement
+                break
+            }
+            set hold [expr {$hold + $moved}]
+            set setup [expr {$setup + [port_slack $port max slow] - $before_setup}]
+            incr taken
+            if {$setup >= $port_eco_setup_margin} {
+                break
+            }
+        }
+        incr removed $taken
+        puts [format "port eco: %s flat setup short, %d hold buffers taken out, flat setup now about %.1f ps, FF hold %.1f" \
+            $name $taken $setup $hold]
+        if {$setup < 0} {
             lappend left $name
         }
     }

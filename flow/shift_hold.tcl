@@ -91,9 +91,14 @@ foreach pattern $shift_hold_ports {
         }
         set slack [get_property [lindex $paths 0] slack]
         set count [expr {int(ceil(($shift_port_hold_margin - $slack) / $divider_delay_step))}]
+        # The port nets are held since placement; the hold is lifted for the
+        # insertion and put on the port's new net.
         for {set index 0} {$index < $count} {incr index} {
-            insert_buffer -net [get_nets -of_objects $port] -buffer_cell $divider_delay_cell \
+            set net [get_nets -of_objects $port]
+            unset_dont_touch $net
+            insert_buffer -net $net -buffer_cell $divider_delay_cell \
                 -buffer_name shift_hold_delay -net_name shift_hold_delay_net
+            set_dont_touch [get_nets -of_objects $port]
         }
         if {$count > 0} {
             puts "shift hold: $count delay buffers before [get_full_name $port] (slack [format %.1f $slack] ps)"

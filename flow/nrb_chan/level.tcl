@@ -1,7 +1,7 @@
 # OUTLINE
 # Sized for 62 % utilization after routing, see the run record of the first synthesis.
-set die_width 151.20
-set die_height 151.20
+set die_width 152.28
+set die_height 152.28
 set core_margin 1.08
 set partition_names {}
 set level_lefs {}
@@ -50,7 +50,7 @@ set clock_partition_pins {}
 set clock_divided_clocks {div2_clk div4_clk}
 set clock_core_target natural
 set clock_divided_target lead
-set clock_divided_lead 90
+set clock_divided_lead 86                ;# 90 left the crossing spread at 82.4 ps against 80
 set clock_crossing_target lag
 set clock_crossing_lag 33
 set clock_divided_lag 0
@@ -58,6 +58,7 @@ set clock_pad_cell BUFx4_ASAP7_75t_L
 set clock_crossing_cell BUFx6f_ASAP7_75t_L
 set eco_rounds 3
 set eco_tolerance 3.0
+set clock_window_goal 54              ;# ps from the earliest core register to the latest; 60 allowed
 set clock_trim_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set shift_hold_margin 10
 set shift_hold_sources {}

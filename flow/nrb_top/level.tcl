@@ -1,9 +1,9 @@
 # OUTLINE
-set partition_size 151.20
-set partition_channel 10.8             ;# also west of each partition, for its phase pins
-set strip_height 91.8
+set partition_size 152.28
+set partition_channel 9.72             ;# also west of each partition, for its phase pins
+set strip_height 90.72
 set core_margin 1.08
-set die_width [expr {4 * $partition_size + 5 * $partition_channel + 2 * $core_margin}]
+set die_width 660.96                   ;# the channel east of the last partition is 1.08 um wider
 set port_band 4.32                    ;# rows under the partitions for the buffers of the channel ports
 set die_height [expr {$port_band + $partition_size + $strip_height + 2 * $core_margin}]
 set partition_names {nrb_chan}
@@ -96,6 +96,7 @@ set shift_flat_port_margin 15
 set shift_eco_stage 6_1_port           ;# the shift-mode stage follows the port ECO
 set port_eco_setup_margin 15           ;# ps of flat setup that a port keeps
 set port_eco_hold_margin 15            ;# ps of flat hold that a port keeps
+set port_eco_output_hold_floor 5      ;# ps of flat hold at FF an output keeps as it loses hold buffers
 set port_eco_step_slow_least 25        ;# ps a BUFx2 gives at least at the slow corner
 set port_eco_step_fast_least 10        ;# and at the fast corner
 set port_eco_step_slow_most 35         ;# ps a BUFx2 gives at most at the slow corner
