@@ -444,6 +444,13 @@ if {$start_share > $slvt_goal} {
     }
     puts [format "eco: %d cells from SLVT to LVT, SLVT %.2f %% to %.2f %% of %d cells, worst setup %.1f ps to %.1f ps" \
         $swapped $start_share [expr {100.0 * $sl / $total}] $total $start_wns [worst_slack -max]]
+    # The slower edges of swapped drivers put 15 partition pins over the
+    # 320 ps slew limit at sign-off (396 ps at rebuffer462/A): repair mends
+    # them, and the layout is routed again.
+    if {$swapped > 0} {
+        repair_design -slew_margin 10 -cap_margin 10
+        eco_route
+    }
 }
 
 # The shift-mode hold stage and the final reports follow on this database;

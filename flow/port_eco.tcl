@@ -171,6 +171,7 @@ proc take_out {inst} {
 
 set removed 0
 set added 0
+set restored 0
 set left {}
 foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_full_name $port]
@@ -224,6 +225,7 @@ foreach port [concat [all_inputs] [all_outputs]] {
                 insert_buffer -load_pins $input_pin -buffer_cell [get_lib_cells */$master] \
                     -buffer_name port_eco_hold -net_name port_eco_hold_net
                 estimate_parasitics -placement
+                incr restored
                 break
             }
             set hold [expr {$hold + $moved}]
@@ -283,7 +285,7 @@ if {[llength $left] > 0} {
     puts "port eco: left short, no room on the other side: [join $left {, }]"
 }
 
-if {$removed + $added > 0} {
+if {$removed + $added + $restored > 0} {
     foreach inst [$block getInsts] {
         if {[string match port_eco_delay* [$inst getName]]} {
             $inst setDoNotTouch 1

@@ -258,6 +258,51 @@ foreach pattern $shift_flat_ports {
             $count $where $name $worst]
     }
 }
+
+# SCAN DATA PINS, PARTITION
+# The trim's early-leaf buffers move some capture registers later than the
+# tree stage's shift hold repair saw them: scan_in[5] missed hold into
+# u_rx/lost_plus_one[2]/SI by 3.9 ps at FF at sign-off. A scan data pin
+# short of hold gets delay buffers in front of it, on the scan path only.
+if {$level eq "nrb_chan"} {
+    set si_margin 10.0
+    set short {}
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $si_margin \
+                -group_path_count 1000 -endpoint_path_count 1] {
+            set end [get_property $path endpoint]
+            if {[string match */SI [get_full_name $end]]} {
+                dict set short [get_full_name $end] 1
+            }
+        }
+    }
+    set si_added 0
+    foreach name [dict keys $short] {
+        set pin [get_pins $name]
+        set count 0
+        while {1} {
+            set worst ""
+            foreach corner {slow fast} {
+                set paths [find_timing_paths -to $pin -path_delay min -corner $corner]
+                if {[llength $paths] > 0} {
+                    set slack [get_property [lindex $paths 0] slack]
+                    if {$worst eq "" || $slack < $worst} {
+                        set worst $slack
+                    }
+                }
+            }
+            if {$worst eq "" || $worst >= $si_margin || $count >= 6} {
+                break
+            }
+            insert_buffer -load_pins $pin -buffer_cell $divider_delay_cell \
+                -buffer_name shift_eco_delay -net_name shift_eco_delay_net
+            incr count
+        }
+        incr si_added $count
+        puts [format "shift eco: %d delay buffers before %s (hold %.1f ps)" $count $name $worst]
+    }
+    incr added $si_added
+}
 puts "shift eco: $added delay buffers in all"
 
 if {$added > 0} {
