@@ -269,7 +269,9 @@ if {$trimmed_setup < $routed_setup_margin} {
 # The route stage gives the flow's own cells on the scan_en and scan_mode
 # trees four times drive, which repair leaves alone since both are constant.
 # Rerouted here, a BUFx4 with 76 scan-enable loads reached 359 ps at SS
-# against the 320 ps limit, so drivers of more than 16 loads get more.
+# against the 320 ps limit, so drivers of more than 16 loads get more. A
+# buffer or inverter load counts half its drive: an INVx4 with 14 loads,
+# an INVx11 among them, reached 396 ps at sign-off.
 set resized 0
 foreach port {scan_en scan_mode} {
     set nets [list [get_nets -of_objects [get_ports $port]]]
@@ -277,13 +279,22 @@ foreach port {scan_en scan_mode} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
         set loads [get_pins -of_objects $net -filter "direction == input"]
+        set weight 0.0
+        foreach load $loads {
+            set load_master [get_property [get_lib_cells -of_objects [get_cells -of_objects $load]] name]
+            if {[regexp {^(BUF|INV)x([0-9]+)} $load_master -> load_kind load_size]} {
+                set weight [expr {$weight + max(1.0, $load_size / 2.0)}]
+            } else {
+                set weight [expr {$weight + 1.0}]
+            }
+        }
         set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
         if {$driver ne ""} {
             set cell [get_cells -of_objects $driver]
             set master [get_property [get_lib_cells -of_objects $cell] name]
-            if {[string first / [get_full_name $cell]] < 0 && [llength $loads] > 16
+            if {[string first / [get_full_name $cell]] < 0 && $weight > 16
                     && [regexp {^(BUF|INV)x[0-9]+f?_ASAP7_75t_(L|R|SL)$} $master -> kind vt]} {
-                set size [expr {$kind eq "BUF" ? ([llength $loads] > 32 ? "x12" : "x8") : ([llength $loads] > 32 ? "x11" : "x8")}]
+                set size [expr {$kind eq "BUF" ? ($weight > 32 ? "x12" : "x8") : ($weight > 32 ? "x11" : "x8")}]
                 replace_cell $cell [lindex [get_lib_cells */${kind}${size}_ASAP7_75t_$vt] 0]
                 incr resized
             }
