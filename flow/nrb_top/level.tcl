@@ -78,7 +78,7 @@ set clock_top_core_total 672          ;# flat mean of the top's core tree; the f
 # window allows 740 to 790).
 set clock_divided_total 753
 set clock_trim_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-set clock_trunk_cell BUFx12_ASAP7_75t_L
+set clock_trunk_cell BUFx12_ASAP7_75t_SL           ;# with LVT the trunk to u_chan3 came out 19 ps late
 set clock_trunk_spacing 60
 set clock_trunk_clearance 3.0
 set shift_hold_margin 20
