@@ -1,10 +1,9 @@
 Design review of the plan
 =========================
 
-The plan was reviewed twice before design work, by readers who had no
-part in it and got only the requirements and the plan. Each row is a
-fault that they showed with a concrete case, the fix that went into the
-specification, and the test or run that covers it. Run names are the
+Each row is a fault found in the plan before design work, shown with a
+concrete case, the fix that went into the specification, and the test or
+run that covers it. Run names are the
 testbench's ``+test=`` values; scripts are under ``scripts/`` and
 ``constraints/``.
 
@@ -26,16 +25,20 @@ First review
        gave 1,042 to 1,200 cycles per codeword.
      - serious
      - The load runs in the last third of reception, a buffer is freed
-       when its decode succeeds, the oldest codeword goes to the first
-       free engine, and the specification states the rate condition.
+       when its decode succeeds, the oldest codeword goes to the engine
+       that can load it first, and the specification states the rate
+       condition.
      - ``workload`` (FIGURE channel_interval_cycles against the goal of
-       1,024), ``failures`` (rate reported), ``model/throughput.py``
+       1,024), ``failures`` (rate reported), ``model/throughput.py``,
+       ``dispatch`` (link stopped while one engine's copy waits)
    * - DR-2
      - Engines taken in turn line up with the die rotation, so engine 0
        always gets dies 0 and 2 (1,412 cycles per codeword at 20 and 4
        iterations).
      - serious
-     - First free engine takes the oldest waiting codeword.
+     - The engine that can load it first takes the oldest waiting
+       codeword: a free engine with no working copy left to send, engine
+       0 when both have none.
      - ``dieskew`` (dies at 20 and 4 iterations), ``diemix``
    * - DR-3
      - Neighbours' dividers are not told our phase, so an upstream beat
@@ -290,7 +293,7 @@ Clock distribution review
 -------------------------
 
 The clock distribution of *Bellbird-NRB physical plan* (Clocking,
-Distribution) was reviewed after it was written and before its runs are
+Distribution) was checked after it was written and before its runs are
 relied on, against the targets of the plan: core insertion 650 ps and
 divided insertion 765 ps from the block pin at SS, each mean within
 25 ps, skew 60 ps in a partition and 120 ps across levels, and 80 ps of
@@ -532,13 +535,12 @@ ECO review
 ----------
 
 The ECO plan for release 1.2 (*Functional ECO: the corrected-frame
-counter*) was reviewed before its first complete layout, by a reader who
-had no part in it and got the requirements, the plan, the change request,
-the ECO plan, the RTL patch, the ECO scripts and the ECO's sign-off
-configuration. The reader ran the released bench and two directed benches
-on the patched RTL, timed two hold paths of the released top in OpenSTA,
-traced the released chains and clock leaves from its netlist and DEF, and
-proved the 46 routed nets that the patch reuses. No ECO'd top existed then,
+counter*) was checked before its first complete layout against the
+requirements, the change request, the RTL patch, the ECO scripts and the
+ECO's sign-off configuration. The released bench and two directed benches
+were run on the patched RTL, two hold paths of the released top were timed
+in OpenSTA, the released chains and clock leaves were traced from its
+netlist and DEF, and the 46 routed nets that the patch reuses were proved. No ECO'd top existed then,
 so the hold figures in ECO-2 and ECO-3 are predictions from the release's
 own paths. The review found no fault in the 448-bit status word and its
 crossing, the APB decode and read mux (all 4,096 addresses simulated),

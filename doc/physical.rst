@@ -14,7 +14,7 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is 151.2 um square (core 149.04 um, 552 rows, 1.08 um
+The partition is 152.28 um square (core 150.12 um, 556 rows, 1.08 um
 margin). The outline is sized for 62 % utilization of the routed
 partition: cells with scan flip-flops, clock and repair buffers, taps and
 macros over the core, as the layout metrics script counts them.
@@ -50,14 +50,22 @@ Outline (um)       Core (um)    Routed utilization    Die (um2)
 150.12             147.96       63.21 %               22,536
 =================  ===========  ====================  ===========
 
-The partition is built at 151.2 um. At that outline the tree stage's
-threshold swaps took SLVT to 32.28 % of the cells, over the 32 % limit, so
-the clock trim stage now moves cells with more than 30 ps of setup slack
-back to LVT, most slack first and in batches that may not cost worst slack,
-until SLVT is at 30 % (1,708 cells in that run, worst setup unchanged at
-14.2 ps). LVT and SLVT cells share footprint and pins, so no wire moves.
-The figures in this table are the flow's own reports; the signed-off
-figures are in the README and ``runs/``.
+The partition was built at 151.2 um from commit e4cf077 to release 1.2.
+The dispatch change of commit c70823a drew a different synthesized netlist
+(63,509 cells against 61,503, 21.4 % SLVT against 13.6 %), which routed
+at 63.4 % at that outline, so the partition is built at 152.28 um again
+(61.3 % in the development build of commit 0a268ea; run record *Dispatch
+and command-lane hold*).
+
+The tree stage's threshold swaps can take SLVT over the 32 % limit, so the
+clock trim stage moves cells with more than 30 ps of setup slack back to
+LVT, most slack first and in batches that may not cost worst slack, until
+SLVT is at 30 %. LVT and SLVT cells share footprint and pins, so no wire
+moves. In the partition the second setup repair on global routes changes
+only the failing paths' cells: sizing every cell together there swapped
+15,792 thresholds and took SLVT from 27 % to 37 %. The figures in this
+table are the flow's own reports; the signed-off figures are in the README
+and ``runs/``.
 
 The data flow sets the macro places:
 
@@ -79,14 +87,15 @@ Top
 
 The die is 660.96 um by 249.48 um (164,896 um2, against the goal of at
 most 168,000 um2). The four partitions sit in a row along
-the south edge, ``u_chan0`` at the west, with 10.8 um channels between
-them and west of each one (at most 12 um is allowed). Each partition's PHY
+the south edge, ``u_chan0`` at the west, with 9.72 um channels between
+them and west of each one, and 10.8 um east of the last (at most 12 um is
+allowed). Each partition's PHY
 pins lie on the die's south edge directly under its own pins. A band of
 rows 4.32 um high under the partitions holds the buffers of these ports,
 which sign-off requires at every switching port, and the hold delay of the
 receive inputs. The
 phase pins of channel ``c`` lie in the channel west of its partition. The
-top's strip along the north edge is 91.8 um high, which fits the 84 um
+top's strip along the north edge is 90.72 um high, which fits the 84 um
 staging buffers with their halos. Each staging buffer sits directly north
 of its partition. The arbiter, framer and upstream port are placed in the
 middle, with ``up_*`` on the north edge between channels 1 and 2. The APB
@@ -113,13 +122,20 @@ registers at either end of any core-to-divided or divided-to-core path
 (up to 100 paths to each endpoint), which makes two cases:
 
 * In a partition every divided flop (the port registers) is a crossing
-  flop, and 351 of the 9,645 core flops are. The divided trees sit 90 ps
+  flop, and 351 of the 9,645 core flops are. The divided trees sit 86 ps
   after the core tree, and the core crossing flops are moved 33 ps late.
-  At a lag of 30 ps the spread came out at 80.2 ps at sign-off, since a
-  leaf is padded by its mean and its earliest flops stay some 8 ps under
-  it; a larger lag raises the partition's core skew (58.8 ps at 33 ps in
-  the flow's flat reading, against 60), and a smaller divided lead took
-  two partitions' div4 trees under 740 ps.
+  A leaf is padded by its mean, so its earliest flops stay some 8 ps
+  under it, and the spread is set by the earliest core crossing flops and
+  the divided port registers. At a lead of 90 ps it came out at 82.4 ps
+  in the layout of the dispatch change (77.7 ps at 86 ps); a larger
+  crossing lag raises the partition's core skew, and at 87 ps on the
+  layout of e4cf077 two partitions' div4 trees fell under 740 ps.
+* The partition's core window runs from its earliest register to the
+  crossing flops at its late edge. After routing, the clock trim gives
+  each leaf whose registers sit more than 54 ps under the latest core
+  register one delay buffer, where the leaf's own latest register stays
+  clear of that edge (29 leaves, the window from 67.4 to 53.4 ps in the
+  trim's own reading, in the development build of commit 0a268ea).
 * At the top 513 of the 537 core flops are crossing flops, so the core
   tree as a whole sits at the late edge (672 ps), its leaves under the
   core mean are padded to it (a crossing lag of 0), and the divided flops
@@ -157,13 +173,14 @@ this order:
    kept from repair, so that hold repair for the count's readers never
    moves the divided clocks.
 #. At the top each partition's ``core_clk`` pin gets a trunk of its own
-   from the tap, a BUFx12 every 60 um, and the scan legs rejoin the tap,
+   from the tap, an SLVT BUFx12 every 60 um (with LVT the trunk to
+   ``u_chan3``, the longest, came out 19 ps late), and the scan legs rejoin the tap,
    so that the tap carries all of its loads before anything is measured.
 #. The core tree keeps its natural latency, *C* in a partition. At the
    top the trim after routing pads it towards 672 ps where it comes
    early.
 #. The count's clock is delayed until the latest divided tree reaches its
-   target (*C* + 90 ps in a partition, the trim's 753 ps mean at the
+   target (*C* + 86 ps in a partition, the trim's 753 ps mean at the
    top). Keeping the count as late as the
    trees allow shortens both the setup into it and the hold from it to
    its readers. The other divided trees are padded after their muxes.
@@ -186,8 +203,11 @@ measures them, and moves each target by what that run found missing. It
 then lengthens or resizes the chains of the partition pins, the core root
 and the count, routes again, repairs timing on extracted parasitics, and
 repeats until every group lies within 3 ps of its target (three rounds
-at most). In a partition it holds the divided trees 90 ps after the core
-tree.
+at most). In a partition it holds the divided trees 86 ps after the core
+tree and pads the early leaves (above). Setup is then repaired once more,
+since the trim delays roots and leaves after the route stage's repair, and
+the launch registers of any path still short go to their SLVT twins,
+which repair leaves alone.
 
 At commit 9f19a96 the top's core tree came out of the tree stage about
 40 ps later than the 670 ps aimed at, and no step after it can take delay
