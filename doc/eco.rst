@@ -2,10 +2,12 @@ Functional ECO: the corrected-frame counter
 ===========================================
 
 Release 1.2 adds one read-only counter per channel, ``CHc_CORRECTED`` at
-0x058 + 0x20c, to the signed-off release 1.1. Release 1.1's RTL, scripts
-and database stay as they are, and ``make`` still rebuilds them. The change
-is made on the routed top of release 1.1 by a scripted stage, and the four
-partitions keep their released GDS, LEF and Liberty views.
+0x058 + 0x20c, to the signed-off release 1.1. The change is made on the
+routed top of release 1.1 by a scripted stage, and the four partitions
+keep their released GDS, LEF and Liberty views. This plan and its stage
+apply at commit 0d8d9cd, where release 1.1's RTL and scripts are the
+build's and ``make eco`` patches a copy. Later sources carry the counter
+in the RTL and lay both levels out from synthesis.
 
 The register
 ------------
