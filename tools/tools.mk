@@ -9,7 +9,10 @@ export SYNTH_EFFORT SYNTH_LEAK_PRICE
 PNR_TOOL := laypnr
 PNR = $(PNR_TOOL) -exit
 PNR_HOOKS := tools/hooks
-export PNR_HOOKS
+# Setup repair that changes only the cells of failing paths, where a flow
+# script asks for it.
+PNR_FEW_CELLS := -few_cells
+export PNR_HOOKS PNR_FEW_CELLS
 
 # SIMULATION AND EQUIVALENCE
 SIM_TOOL := poppy
