@@ -11,6 +11,10 @@ if {[info exists ::env(THREADS)]} {
 }
 
 # The tool's own extras are kept out of the flow and sourced here when present.
+# The router's option for a setup repair that changes only the cells of
+# failing paths, given by the make include; empty, repair sizes every cell.
+set few_cells_option [expr {[info exists ::env(PNR_FEW_CELLS)] ? $::env(PNR_FEW_CELLS) : ""}]
+
 proc hook {name} {
     if {[info exists ::env(PNR_HOOKS)]} {
         set file $::env(PNR_HOOKS)/$name.tcl

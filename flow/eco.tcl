@@ -247,7 +247,7 @@ if {[info exists clock_window_goal]} {
 # which share footprint and pins.
 set trimmed_setup [worst_slack -max]
 if {$trimmed_setup < $routed_setup_margin} {
-    repair_timing -setup -setup_margin $routed_setup_margin -few_cells
+    repair_timing -setup -setup_margin $routed_setup_margin {*}$few_cells_option
     eco_route
     set swapped {}
     foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {

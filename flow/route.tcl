@@ -19,7 +19,7 @@ repair_timing -setup -setup_margin $route_setup_margin -skip_vt_swap
 # together. In the partition it swapped 15,792 cells' thresholds, took SLVT
 # from 27 % to 37 % and made 1,128 hold buffers, so there it changes only
 # the failing paths' cells.
-set sizing_options [expr {$level eq "nrb_chan" ? "-few_cells" : ""}]
+set sizing_options [expr {$level eq "nrb_chan" ? $few_cells_option : ""}]
 repair_timing -setup -repair_tns 10 {*}$sizing_options
 repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
 
