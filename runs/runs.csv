@@ -52,3 +52,9 @@ eco_86648d7,nrb_top,eco,24493,15.6,0.0,17.3,,0,3394.0,61.66,0.45,26_functional_e
 signoff_release_eco_86648d7,nrb_top,signoff,,21.8,,13.2,,0,3191.3,,,26_functional_eco.rst
 eco_6335484,nrb_top,eco,24561,15.8,0.0,17.6,,0,3398.9,61.66,0.45,26_functional_eco.rst
 flat_eco_6335484,nrb_top,route,,15.8,,5.1,,,,,,26_functional_eco.rst
+dispatch_151_c70823a,nrb_chan,route,79568,20.7,0.0,10.6,,,10857.8,63.42,34.56,27_dispatch_and_command_lane_hold.rst
+dispatch_151_fewcells,nrb_chan,route,79059,4.6,0.0,10.7,,,,63.44,26.45,27_dispatch_and_command_lane_hold.rst
+dispatch_152_first,nrb_chan,route,79078,14.8,0.0,12.0,,,,62.71,27.80,27_dispatch_and_command_lane_hold.rst
+dispatch_0a268ea,nrb_chan,route,76511,2.3,0.0,13.4,,,10587.9,61.32,30.00,27_dispatch_and_command_lane_hold.rst
+dispatch_0a268ea,nrb_top,route,25117,15.5,0.0,3.9,,,3437.9,62.49,0.64,27_dispatch_and_command_lane_hold.rst
+flat_0a268ea,nrb_top,route,,6.6,,6.9,,,,,,27_dispatch_and_command_lane_hold.rst
