@@ -53,7 +53,7 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both +then=dispatch",
-      "+test=worstorder",
+      "+test=worstorder +then=copyorder",
       "+test=scanclock",
       "+test=reset_rules +then=corners +verilator+rand+reset+2 +verilator+seed+2"
     ]

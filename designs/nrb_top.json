@@ -57,7 +57,7 @@
       "+test=reset_core +then=counter_reset",
       "+test=reset_apb",
       "+test=reset_both +then=dispatch",
-      "+test=worstorder",
+      "+test=worstorder +then=copyorder",
       "+test=scanclock +then=corrected_stream",
       "+test=reset_rules +then=corners +verilator+rand+reset+2 +verilator+seed+1"
     ]

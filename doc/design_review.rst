@@ -30,7 +30,8 @@ First review
        condition.
      - ``workload`` (FIGURE channel_interval_cycles against the goal of
        1,024), ``failures`` (rate reported), ``model/throughput.py``,
-       ``dispatch`` (link stopped while one engine's copy waits)
+       ``dispatch`` (link stopped while one engine's copy waits),
+       ``copyorder`` (both engines' copies queued and unread)
    * - DR-2
      - Engines taken in turn line up with the die rotation, so engine 0
        always gets dies 0 and 2 (1,412 cycles per codeword at 20 and 4
@@ -38,8 +39,10 @@ First review
      - serious
      - The engine that can load it first takes the oldest waiting
        codeword: a free engine with no working copy left to send, engine
-       0 when both have none.
-     - ``dieskew`` (dies at 20 and 4 iterations), ``diemix``
+       0 when both have none; with both copies waiting, the engine whose
+       copy the unload reads first.
+     - ``dieskew`` (dies at 20 and 4 iterations), ``diemix``,
+       ``copyorder`` (both copies waiting, in either queue order)
    * - DR-3
      - Neighbours' dividers are not told our phase, so an upstream beat
        can be due 211 ps before it leaves.

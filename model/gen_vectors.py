@@ -102,6 +102,18 @@ def dispatch_plan(rng, channel):
     return [clean, clean, clean, early, late, clean, clean, clean]
 
 
+# Two rounds of seven codewords, the same on every channel, at threshold 3.
+# In each round a failure stops the link while the next corrected codewords
+# end on both engines: the 20-iteration one (codeword 3) after the
+# one-iteration one (codeword 4) that waits for the failing engine. Both
+# engines' copies are then waiting in the completion queue, and codewords 5
+# and 6 come while the link is stopped. In the second round codeword 1
+# decodes for 6 iterations, so that the failure and everything after it run
+# on the other engines than in the first round.
+def copy_order_plan(rng, channel):
+    return [0, 0, 24, 20, 1, 1, 1] + [0, 6, 24, 20, 1, 1, 1]
+
+
 SETS = {
     "basic": lambda rng, channel: [0, 1, 2, 5, 10, 24],
     "random": lambda rng, channel: [None] * 8,
@@ -113,6 +125,7 @@ SETS = {
     "thresholds": threshold_plan,
     "singlerow": single_row_plan,
     "dispatch": dispatch_plan,
+    "copyorder": copy_order_plan,
 }
 
 

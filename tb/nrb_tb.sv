@@ -858,6 +858,67 @@ module nrb_tb;
         end
     endtask
 
+    // COPY ORDER
+    // Each round holds up_ready low from its start, so the staging buffer stops every channel's link inside the
+    // failed frame of codeword 2. Codeword 4 then waits for the failing engine and ends before the 20-iteration
+    // codeword 3 on the other engine: both copies wait in the completion queue, codeword 4's at the head, and
+    // neither has been read when codeword 5 is dispatched. Codeword 5 must go to codeword 4's engine, whose copy
+    // the unload reads first, and codeword 6 to the other one once up_ready rises, so that codeword 5, which
+    // decodes as fast as codeword 6, leaves ahead of it. The second round does the same on the other engines.
+    localparam int COPY_ORDER_LATENCY = 20;
+    localparam int COPY_ORDER_ROUND   = 7;
+
+    task automatic copy_order_round(input int round);
+        int first = COPY_ORDER_ROUND * round;
+        int position [CHANNELS][2];
+        string order;
+
+        ready_mode = READY_NEVER;
+        set_enable(4'hF);
+        // The channels stall with codewords 5 and 6 in buffers, and no buffer frees until up_ready rises, so
+        // the disable stops the round after its seventh command.
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            wait_first_beat(channel, first + 6);
+        end
+        wait_cycles(2 * CODEWORD_BEATS + 1000);
+        set_enable(4'h0);
+        wait_cycles(200);
+        ready_mode = READY_ALWAYS;
+        wait_drained(60000);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            if (commands_sent[channel] != first + COPY_ORDER_ROUND) begin
+                error($sformatf("copy order round %0d: channel %0d sent %0d commands, expected %0d", round, channel,
+                                commands_sent[channel], first + COPY_ORDER_ROUND));
+            end
+            position[channel] = '{-1, -1};
+            order = "";
+            foreach (frame_order[channel][index]) begin
+                order = {order, $sformatf(" %0d", frame_order[channel][index])};
+                if (frame_order[channel][index] == first + 5) begin
+                    position[channel][0] = index;
+                end
+                if (frame_order[channel][index] == first + 6) begin
+                    position[channel][1] = index;
+                end
+            end
+            $display("copy order round %0d: channel %0d frames left in the order%s", round, channel, order);
+            if (position[channel][0] < 0 || position[channel][1] < 0 || position[channel][0] > position[channel][1]) begin
+                error($sformatf("copy order round %0d: channel %0d frames left in the order%s, frame %0d must leave ahead of frame %0d",
+                                round, channel, order, first + 5, first + 6));
+            end
+        end
+    endtask
+
+    task automatic test_copy_order();
+        use_set("copyorder", COPY_ORDER_LATENCY, COPY_ORDER_LATENCY);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            set_config(channel, 4'hF, 3'd3);
+        end
+        copy_order_round(0);
+        copy_order_round(1);
+        check_counters();
+    endtask
+
     // APB REGISTERS
     task automatic test_apb();
         logic [31:0] value;
@@ -1632,6 +1693,7 @@ module nrb_tb;
             "counter_reset":    test_counter_reset();
             "corrected_stream": test_corrected_stream();
             "dispatch":         test_dispatch();
+            "copyorder":        test_copy_order();
             default:            error($sformatf("unknown test %s", name));
         endcase
     endtask

@@ -282,6 +282,20 @@ def test_dispatch_set_orders_decodes():
         assert max(columns) == gen_vectors.DISPATCH_COLUMNS - 1
 
 
+# Each round of the copyorder set: a failure as codeword 2, then codeword 3 at
+# 20 iterations and codewords 4 to 6 at one; codeword 1 of the second round at
+# six.
+def test_copy_order_set_rounds():
+    for channel in range(gen_vectors.CHANNELS):
+        index = read_hex(CASES / "copyorder" / f"index_ch{channel}.hex")
+        status = [entry >> 16 & 0xFF for entry in index]
+        iterations = [entry >> 24 & 0xFF for entry in index]
+        assert len(index) == 14
+        assert [i for i, s in enumerate(status) if s == FAILED] == [2, 9]
+        assert iterations[:2] + iterations[3:7] == [0, 0, 20, 1, 1, 1]
+        assert iterations[7:9] + iterations[10:14] == [0, 6, 20, 1, 1, 1]
+
+
 def index_status(name, channel):
     return [entry >> 16 & 0xFF for entry in read_hex(CASES / name / f"index_ch{channel}.hex")]
 
