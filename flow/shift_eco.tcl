@@ -38,8 +38,10 @@ foreach pattern $shift_flat_ports {
         if {[llength $paths] == 0} {
             continue
         }
+        # A register's launch is its output pin; a top-level input has no
+        # cell, and its figure stands as read.
         set start [get_property [lindex $paths 0] startpoint]
-        if {[get_property $start direction] eq "input" && [get_cells -quiet -of_objects $start] ne ""} {
+        if {[get_cells -quiet -of_objects $start] ne ""} {
             dict set port_launch [get_full_name $port] [list $start {*}[launch_arrivals $start]]
         }
     }

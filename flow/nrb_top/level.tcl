@@ -35,8 +35,14 @@ set place_density 0.60
 set divider_clock_pins {u_clkgen/u_divider/count*/CLK}
 set early_clock_registers {}
 set divided_clock_pins {u_clkgen/u_divider/u_div2_mux/u_mux/Y}   ;# div4_clk has no registers here, and synthesis drops its mux
-set clock_root_cell BUFx12_ASAP7_75t_L
-set clock_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# The tree builder balances the top's core registers against the div2
+# registers behind the divider, 22 levels deep. With LVT buffers that put the
+# core registers at 722 to 756 ps before the trim (flat mean 688 ps at
+# sign-off, against 675 at most), and the trim only adds delay; with SLVT
+# buffers the tree came out at 564 to 618 ps and the trim padded it to its
+# target.
+set clock_root_cell BUFx12_ASAP7_75t_SL
+set clock_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_max_skew 45                  ;# 60 ps allowed, less what routing adds
 set clock_cluster_size 24
 set memory_clocks_on_leaves 1
@@ -64,7 +70,10 @@ set clock_divided_target 0
 set clock_crossing_target lag
 set clock_crossing_lag 0
 set clock_divided_lag 70
-set clock_partition_total 660
+# The trim reads the partitions on the flow's extraction, which put their
+# core means 6 to 10 ps under sign-off's and their divided means at 735.9 to
+# 742.1 ps (740 at least); the target sits 8 ps above the plan's 660.
+set clock_partition_total 668
 set partition_clock_report build/nrb_chan/reports/final_clock_plan.txt
 set clock_pad_cell BUFx4_ASAP7_75t_L
 set clock_crossing_cell BUFx6f_ASAP7_75t_L
@@ -91,7 +100,10 @@ set shift_port_hold_margin 50
 set shift_delay_pins {u_clkgen/u_apb_mux/u_mux/B1}   ;# scan leg of the pclk root mux
 set shift_eco_sources {u_apb/u_config_xfer/held* u_apb/u_status_xfer/held* u_apb/u_*_xfer/request* u_apb/u_*_xfer/acknowledge*}   ;# held words and handshake flops, whose shift hold is mended again on the routed layout
 set shift_eco_margin 20
-set shift_flat_ports {apb_prdata* apb_pready apb_pslverr scan_out* scan_in*}   ;# ports whose shift hold is mended on flat figures
+# Ports whose shift hold is mended on flat figures: every APB port (apb_psel
+# read -25.8 ps at SS unlisted) and the upstream outputs (up_data[100] read
+# -1.4 ps at FF); their functional setup slack is 200 ps or more.
+set shift_flat_ports {apb_p* up_data* up_valid up_sof up_eof up_chan* scan_out* scan_in*}
 set shift_flat_port_margin 15
 set shift_eco_stage 6_1_port           ;# the shift-mode stage follows the port ECO
 set port_eco_setup_margin 15           ;# ps of flat setup that a port keeps
