@@ -78,9 +78,10 @@ own mean div4 insertion. The flow writes that insertion beside each
 corner's timing view (``nrb_chan_slow.div4`` and so on), the hand-off
 carries it, and the SDC stops if it is missing. With several corners
 loaded the largest lead is taken, and before the tree the lead is 0. In
-the development build of commit 0a268ea the partition's mean div4
+the development build of commit 3c36028 the partition's mean div4
 insertion was 343.7 ps at SS (191.2 ps at FF), and the four channels'
-leads 364.3 to 395.8 ps with both flow corners loaded. Flat
+leads 285.6 to 309.7 ps in the flow's final stage, with both flow corners
+loaded. Flat
 timing declares each partition's divided clocks and sets the lanes' delays
 again on its own ``div4_clk``, with the reference pin at its mean arrival,
 so the minimum there is 0 as at every other port.

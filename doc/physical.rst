@@ -185,8 +185,11 @@ this order:
    trees allow shortens both the setup into it and the hold from it to
    its readers. The other divided trees are padded after their muxes.
 #. The crossing flops are moved a leaf at a time (see above).
-#. The partition pins are padded near the pin to 660 ps - *C*, with *C*
-   read from the routed partition's own report.
+#. The partition pins are padded near the pin to 668 ps - *C*, with *C*
+   read from the routed partition's own report. The trim reads the
+   partitions on the flow's extraction, which put their core means 6 to
+   10 ps under sign-off's and their divided means under the window's
+   740 ps at a target of 660 ps, so the target sits 8 ps above the plan.
 #. Each scan leg is delayed until, in shift mode, its divided tree would
    land at the core mean, as the functional leg lands it at the divided
    mean.
@@ -216,6 +219,14 @@ outline*). At the 151.2 um outline (commit e4cf077) the same flow gave a
 core tree of 564 ps at the flat reading before the trim, which the trim
 lengthened to about 666 ps. The builder's result thus moves with placement
 by more than the window, and nothing in the flow bounds it from above.
+
+The top's core registers are balanced by the builder against the div2
+registers behind the divider, 22 levels deep, so the core tree's natural
+latency is the divided tree's. With LVT buffers it came out at 722 to
+756 ps in the tree stage of commit 3c36028's parent (a flat core mean of
+688.1 ps at sign-off, against 675 at most), with SLVT buffers at 564 to
+618 ps, which the trim padded to 662.1 ps at sign-off. The top's tree is
+built of SLVT buffers since then (2.2 % SLVT at the top).
 
 The trim moves the core root, the count and the partition pins in both
 modes, and the scan legs stay where the tree stage put them. A shift-mode
@@ -257,11 +268,13 @@ the mean of the core registers and the pclk leg to 40 ps ahead of the mean
 of the others, on extracted parasitics; delays the held status and
 configuration words and the handshake flops of both transfers at their
 source, a buffer at a time, until each has 20 ps of shift hold at both
-corners; and delays the APB and scan outputs in front of their output
-buffers, and the scan inputs behind theirs, by their flat hold at both
-corners, which a flat run of the port ECO's layout writes in shift mode,
-since the port budgets count from the mean of every register in the
-block. It then routes and extracts again.
+corners; and delays the APB and upstream outputs in front of their output
+buffers, and the APB and scan inputs behind theirs, by their flat hold at
+both corners, which a flat run of the port ECO's layout writes in shift
+mode, since the port budgets count from the mean of every register in the
+block. An output's figure is moved by what its launch register's arrival
+moved when the legs were padded (up to 148 ps with the SLVT tree). It then
+routes and extracts again.
 
 Every level runs its own divider from ``core_clk``. ``div_run`` and the
 core-family reset reach all five dividers through two registers, one in
