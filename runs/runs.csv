@@ -58,3 +58,5 @@ dispatch_152_first,nrb_chan,route,79078,14.8,0.0,12.0,,,,62.71,27.80,27_dispatch
 dispatch_0a268ea,nrb_chan,route,76511,2.3,0.0,13.4,,,10587.9,61.32,30.00,27_dispatch_and_command_lane_hold.rst
 dispatch_0a268ea,nrb_top,route,25117,15.5,0.0,3.9,,,3437.9,62.49,0.64,27_dispatch_and_command_lane_hold.rst
 flat_0a268ea,nrb_top,route,,6.6,,6.9,,,,,,27_dispatch_and_command_lane_hold.rst
+rebuild_0a268ea,nrb_top,route,27640,7.4,0.0,13.3,,,3608.1,62.59,2.13,28_copy_order_and_top_signoff.rst
+slvt_tree_3c36028,nrb_top,route,24168,17.0,0.0,5.2,,,3350.9,62.43,2.23,28_copy_order_and_top_signoff.rst

@@ -22,20 +22,20 @@ nrb_top,bench_diemix_interval_cycles,1024
 nrb_top,bench_failure_interval_cycles,1325
 nrb_top,bench_workload_iterations,12
 nrb_top,bench_worstorder_interval_cycles,1024
-nrb_top,cell_area_um2,3237.28
+nrb_top,cell_area_um2,3150.33
 nrb_top,core_area_um2,162934
 nrb_top,die_area_um2,164896
 nrb_top,excepted_endpoints,3210
 nrb_top,exceptions,24
-nrb_top,hold_slack_ns,0.005755
+nrb_top,hold_slack_ns,0.00555
 nrb_top,max_delays_ns,12.1277
 nrb_top,multicycles,10
 nrb_top,period_ns,0.70922
-nrb_top,power_mw,41.2759
-nrb_top,setup_slack_ns,0.015812
+nrb_top,power_mw,378.006
+nrb_top,setup_slack_ns,0.02161
 nrb_top,synth_cells,9224
 nrb_top,timed_endpoints,16292
-nrb_top,wire_length_um,345305
+nrb_top,wire_length_um,347428
 nrb_top_eco,bench_channel_interval_cycles,1024
 nrb_top_eco,bench_diemix_interval_cycles,1024
 nrb_top_eco,bench_failure_interval_cycles,1325
