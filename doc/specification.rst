@@ -28,10 +28,11 @@ after a descriptor beat, and leaves the upstream port as a frame of 114
 beats: header, 112 payload beats and a CRC trailer.
 
 An engine whose working copy the link has not yet taken gets a codeword
-only when no other engine is idle. Its load then follows that unload, so
-a newer codeword on the other engine can end first and leave first. A
-buffer stays held while the link is stopped, so the rate in *Throughput*
-assumes an upstream port that keeps up.
+only when no engine without such a copy is idle, and of two such engines
+the one whose copy the link takes first gets it. Its load then follows
+that unload, so a newer codeword on the other engine can end first and
+leave first. A buffer stays held while the link is stopped, so the rate in
+*Throughput* assumes an upstream port that keeps up.
 
 The code
 --------
