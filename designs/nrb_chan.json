@@ -51,7 +51,7 @@
       "+test=apb",
       "+test=drops",
       "+test=reset_core",
-      "+test=reset_apb",
+      "+test=reset_apb +then=copysweep",
       "+test=reset_both +then=dispatch",
       "+test=worstorder +then=copyorder",
       "+test=scanclock",

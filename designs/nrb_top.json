@@ -55,7 +55,7 @@
       "+test=apb",
       "+test=drops",
       "+test=reset_core +then=counter_reset",
-      "+test=reset_apb",
+      "+test=reset_apb +then=copysweep",
       "+test=reset_both +then=dispatch",
       "+test=worstorder +then=copyorder",
       "+test=scanclock +then=corrected_stream",

@@ -114,6 +114,22 @@ def copy_order_plan(rng, channel):
     return [0, 0, 24, 20, 1, 1, 1] + [0, 6, 24, 20, 1, 1, 1]
 
 
+# Seven codewords at threshold 2, the same on every channel, for a run that
+# sweeps the first beat of codeword 5 in steps of two core cycles across the
+# end of codeword 4's decode. Codeword 2 fails, so its raw copy stops the link
+# while codeword 3's corrected copy waits behind it with no slice read.
+# Codeword 4, corrected in the seventh iteration, ends on the other engine, and
+# codeword 5 is dispatched around the cycle after that engine ends.
+COPY_SWEEP_THRESHOLD = 2
+
+
+def copy_sweep_plan(rng, channel):
+    clean = Draw("random", 0, COPY_SWEEP_THRESHOLD)
+    failed = Draw("heavy", 1700, COPY_SWEEP_THRESHOLD)
+    late = Draw("random", 8, COPY_SWEEP_THRESHOLD, iterations=7)
+    return [clean, clean, failed, clean, late, clean, clean]
+
+
 SETS = {
     "basic": lambda rng, channel: [0, 1, 2, 5, 10, 24],
     "random": lambda rng, channel: [None] * 8,
@@ -126,7 +142,12 @@ SETS = {
     "singlerow": single_row_plan,
     "dispatch": dispatch_plan,
     "copyorder": copy_order_plan,
+    "copysweep": copy_sweep_plan,
 }
+
+# Sets whose codewords are the same on every channel, so that every channel
+# keeps the same timing.
+SHARED = {"copysweep"}
 
 
 def plan(name, channel):
@@ -229,7 +250,7 @@ def drawn_word(rng, entry, codeword):
 
 
 def channel_vectors(name, channel):
-    rng = random.Random(f"vectors-{name}-{channel}")
+    rng = random.Random(f"vectors-{name}" if name in SHARED else f"vectors-{name}-{channel}")
     rx_lines, frame_lines, index_lines, threshold_lines = [], [], [], []
     for sequence, iterations in enumerate(plan(name, channel)):
         codeword = random_codeword(rng)

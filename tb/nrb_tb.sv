@@ -919,6 +919,90 @@ module nrb_tb;
         check_counters();
     endtask
 
+    // COPY ORDER SWEEP
+    // Every round holds up_ready low from its start. Codeword 2 fails at threshold 2 and its raw copy stops the
+    // link; codeword 3, error-free, starts COPY_SWEEP_AFTER_FAILED core cycles after codeword 2's last beat, so it
+    // ends after it and its copy waits in the completion queue with no slice read. Codeword 4 is corrected in its
+    // seventh iteration on the other engine, and codeword 5's first beat comes a swept number of core cycles after
+    // codeword 4's, so that it becomes the waiting codeword at each cycle around the end of codeword 4's decode. Its
+    // dispatch then finds both engines free with both copies pending, codeword 3's at the head of the queue: codeword
+    // 5 must go to codeword 3's engine, whose copy the unload reads first, and leave ahead of codeword 6.
+    localparam int COPY_SWEEP_LATENCY      = 20;
+    localparam int COPY_SWEEP_ROUND        = 7;
+    localparam int COPY_SWEEP_AFTER_FAILED = 2300;
+    // Codeword 4 is corrected on its 858th column update, and with the registered copy order of the earlier RTL
+    // frames 5 and 6 swapped at 1214 and 1216 core cycles; the sweep runs five steps either side of them.
+    localparam int COPY_SWEEP_FIRST        = 1204;  // codeword 5's first beat after codeword 4's, core cycles
+    localparam int COPY_SWEEP_STEPS        = 11;    // in steps of two core cycles
+
+    task automatic copy_sweep_round(input int round, input int offset);
+        int first = COPY_SWEEP_ROUND * round;
+        int position [CHANNELS][2];
+        string order;
+
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            first_beat_gap[channel][first + 3] = 2 * (CODEWORD_BEATS - 1) + COPY_SWEEP_AFTER_FAILED;
+            first_beat_gap[channel][first + 5] = offset;
+        end
+        ready_mode = READY_NEVER;
+        set_enable(4'hF);
+        // Codeword 2's buffer is held by the stopped link and codewords 5 and 6 fill the other two, so no
+        // command follows the round's seventh before the disable.
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            wait_first_beat(channel, first + 6);
+        end
+        wait_cycles(2 * CODEWORD_BEATS + 1000);
+        set_enable(4'h0);
+        wait_cycles(200);
+        ready_mode = READY_ALWAYS;
+        wait_drained(60000);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            if (commands_sent[channel] != first + COPY_SWEEP_ROUND) begin
+                error($sformatf("copy sweep round %0d: channel %0d sent %0d commands, expected %0d", round, channel,
+                                commands_sent[channel], first + COPY_SWEEP_ROUND));
+            end
+            if (first_beats[channel].size() < first + COPY_SWEEP_ROUND) begin
+                error($sformatf("copy sweep round %0d: channel %0d started %0d codewords, expected %0d", round,
+                                channel, first_beats[channel].size(), first + COPY_SWEEP_ROUND));
+                continue;
+            end
+            position[channel] = '{-1, -1};
+            order = "";
+            foreach (frame_order[channel][index]) begin
+                if (frame_order[channel][index] >= first % 256) begin
+                    order = {order, $sformatf(" %0d", frame_order[channel][index])};
+                end
+                if (frame_order[channel][index] == (first + 5) % 256) begin
+                    position[channel][0] = index;
+                end
+                if (frame_order[channel][index] == (first + 6) % 256) begin
+                    position[channel][1] = index;
+                end
+            end
+            $display("copy sweep round %0d: channel %0d, codeword 5 %0d core cycles after codeword 4, frames%s",
+                     round, channel, first_beats[channel][first + 5] - first_beats[channel][first + 4], order);
+            if (first_beats[channel][first + 5] - first_beats[channel][first + 4] != offset) begin
+                error($sformatf("copy sweep round %0d: channel %0d started codeword 5 %0d core cycles after codeword 4, planned %0d",
+                                round, channel, first_beats[channel][first + 5] - first_beats[channel][first + 4], offset));
+            end
+            if (position[channel][0] < 0 || position[channel][1] < 0 || position[channel][0] > position[channel][1]) begin
+                error($sformatf("copy sweep round %0d: channel %0d frames left in the order%s, frame %0d must leave ahead of frame %0d",
+                                round, channel, order, first + 5, first + 6));
+            end
+        end
+    endtask
+
+    task automatic test_copy_sweep();
+        use_set("copysweep", COPY_SWEEP_LATENCY, COPY_SWEEP_LATENCY);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            set_config(channel, 4'hF, 3'd2);
+        end
+        for (int step = 0; step < COPY_SWEEP_STEPS; step++) begin
+            copy_sweep_round(step, COPY_SWEEP_FIRST + 2 * step);
+        end
+        check_counters();
+    endtask
+
     // APB REGISTERS
     task automatic test_apb();
         logic [31:0] value;
@@ -1662,6 +1746,7 @@ module nrb_tb;
                 fault_amount[channel][ordinal] = 0;
                 stray_before[channel][ordinal] = 0;
             end
+            first_beat_gap[channel].delete();
             clear_records(channel);
         end
         rst_n = 1'b0;
@@ -1694,6 +1779,7 @@ module nrb_tb;
             "corrected_stream": test_corrected_stream();
             "dispatch":         test_dispatch();
             "copyorder":        test_copy_order();
+            "copysweep":        test_copy_sweep();
             default:            error($sformatf("unknown test %s", name));
         endcase
     endtask

@@ -186,6 +186,14 @@ module nrb_tb_phy #(
         return pending[0].ordinal < MAX_COMMANDS && fault_kind[CHANNEL][pending[0].ordinal] == FAULT_YOUNGER_TAG;
     endfunction
 
+    // A first beat set apart from the one before it: it falls on the first receive edge at or after the gap.
+    function automatic bit gap_kept(int ordinal);
+        if (!first_beat_gap[CHANNEL].exists(ordinal) || first_beats[CHANNEL].size() == 0) begin
+            return 1;
+        end
+        return cycle + 1 >= first_beats[CHANNEL][$] + first_beat_gap[CHANNEL][ordinal];
+    endfunction
+
     // CODEWORD BOUNDARIES
     function automatic void start_codeword();
         current = pending.pop_front();
@@ -306,7 +314,8 @@ module nrb_tb_phy #(
                 latency_drawn = 1;
             end
             // A codeword that borrows the next tag waits until that command has been seen.
-            if (cycle >= pending[0].end_cycle + latency && !(younger_next() && pending.size() < 2)) begin
+            if (cycle >= pending[0].end_cycle + latency && !(younger_next() && pending.size() < 2)
+                && gap_kept(pending[0].ordinal)) begin
                 latency_drawn = 0;
                 start_codeword();
             end

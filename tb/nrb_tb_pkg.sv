@@ -94,6 +94,7 @@ package nrb_tb_pkg;
     bit     stray_in_reset [CHANNELS];
     bit     stray_stream [CHANNELS];
     bit     first_stream [CHANNELS];    // a first beat with a random tag in every div2 cycle
+    int     first_beat_gap [CHANNELS][int];  // by ordinal: least core cycles from the previous first beat
     int     raw_first [CHANNELS];
     int     raw_last [CHANNELS];
 

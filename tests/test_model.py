@@ -12,7 +12,7 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
 from model import code, errors, frame, gen_rom, gen_vectors, throughput  # noqa: E402
-from model.decoder import CLEAN, CORRECTED, FAILED, decode, weight  # noqa: E402
+from model.decoder import CLEAN, CORRECTED, FAILED, decode, flip_vector, weight  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 
@@ -294,6 +294,40 @@ def test_copy_order_set_rounds():
         assert [i for i, s in enumerate(status) if s == FAILED] == [2, 9]
         assert iterations[:2] + iterations[3:7] == [0, 0, 20, 1, 1, 1]
         assert iterations[7:9] + iterations[10:14] == [0, 6, 20, 1, 1, 1]
+
+
+# The copysweep set: codeword 2 fails at threshold 2 and codeword 4 is
+# corrected on its 858th column update (seventh iteration); the rest are
+# error-free, and every channel receives the same codewords.
+def test_copy_sweep_set_rounds():
+    received = []
+    for channel in range(gen_vectors.CHANNELS):
+        index = read_hex(CASES / "copysweep" / f"index_ch{channel}.hex")
+        thresholds = read_hex(CASES / "copysweep" / f"threshold_ch{channel}.hex")
+        status = [entry >> 16 & 0xFF for entry in index]
+        iterations = [entry >> 24 & 0xFF for entry in index]
+        assert len(index) == 7
+        assert [i for i, s in enumerate(status) if s == FAILED] == [2]
+        assert iterations[:2] + iterations[3:] == [0, 0, 0, 7, 0, 0]
+        assert set(thresholds) == {gen_vectors.COPY_SWEEP_THRESHOLD}
+        received.append(read_hex(CASES / "copysweep" / f"rx_ch{channel}.hex"))
+    assert all(beats == received[0] for beats in received)
+    word = [sum(received[0][512 * 4 + 4 * j + n] << (32 * n) for n in range(4)) for j in range(code.COLUMNS)]
+    syndrome = [0] * code.ROWS
+    for j, value in enumerate(word):
+        for row, shift in code.column_rows(j):
+            syndrome[row] ^= code.rotr(value, shift)
+    updates = 0
+    while any(syndrome) and updates < 24 * code.COLUMNS:
+        j = updates % code.COLUMNS
+        updates += 1
+        terms = [((syndrome[row] << shift) | (syndrome[row] >> (code.Z - shift))) & code.MASK
+                 for row, shift in code.column_rows(j)]
+        flip = flip_vector(terms, gen_vectors.COPY_SWEEP_THRESHOLD)
+        word[j] ^= flip
+        for row, shift in code.column_rows(j):
+            syndrome[row] ^= code.rotr(flip, shift)
+    assert updates == 858
 
 
 def index_status(name, channel):
