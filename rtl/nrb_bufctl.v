@@ -230,7 +230,7 @@ module nrb_bufctl (
     // can load it first: a free engine with no copy pending, engine 0 when both
     // have none; with both copies pending, the engine whose copy the unload
     // reads first (COPY ORDER).
-    reg        first_read;
+    wire       first_read;
     wire [1:0] engine_clear    = engine_free & ~ul_pending;
     wire target          = engine_clear[0] ? 1'b0
                          : engine_clear[1] ? 1'b1
@@ -367,27 +367,18 @@ module nrb_bufctl (
     // count of slices read is 0 until the unload has taken it from the queue.
     // Of two pending copies, the one with more slices read is read first; on
     // equal counts, the one taken from the queue already; of two queued ones,
-    // the one at the head. Registered: the order of two pending copies does not
-    // change while both stay pending.
+    // the one at the head. Taken from this cycle's counts and queue, so that a
+    // copy that entered the queue at the last edge is ordered at once.
     wire [1:0] in_queue;
     assign in_queue[0] = (queue_count != 2'd0 && !entry_0[41]) || (queue_count > 2'd1 && !entry_1[41])
                       || (queue_count > 2'd2 && !entry_2[41]);
     assign in_queue[1] = (queue_count != 2'd0 && entry_0[41]) || (queue_count > 2'd1 && entry_1[41])
                       || (queue_count > 2'd2 && entry_2[41]);
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            first_read <= 1'b0;
-        end else if (ul_read[15:8] != ul_read[7:0]) begin
-            first_read <= ul_read[15:8] > ul_read[7:0];
-        end else if (in_queue[0] != in_queue[1]) begin
-            first_read <= in_queue[0];
-        end else if (queue_count != 2'd0) begin
-            first_read <= entry_0[41];
-        end else begin
-            first_read <= 1'b0;
-        end
-    end
+    assign first_read = (ul_read[15:8] != ul_read[7:0]) ? ul_read[15:8] > ul_read[7:0]
+                      : (in_queue[0] != in_queue[1])     ? in_queue[0]
+                      : (queue_count != 2'd0)            ? entry_0[41]
+                      :                                    1'b0;
 
     assign head_buffer        = entry_0[43:42];
     assign head_engine        = entry_0[41];
