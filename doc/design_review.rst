@@ -31,7 +31,9 @@ First review
      - ``workload`` (FIGURE channel_interval_cycles against the goal of
        1,024), ``failures`` (rate reported), ``model/throughput.py``,
        ``dispatch`` (link stopped while one engine's copy waits),
-       ``copyorder`` (both engines' copies queued and unread)
+       ``copyorder`` (both engines' copies queued and unread),
+       ``copysweep`` (the dispatch at each cycle around the end of the
+       other engine's decode, both copies queued)
    * - DR-2
      - Engines taken in turn line up with the die rotation, so engine 0
        always gets dies 0 and 2 (1,412 cycles per codeword at 20 and 4
@@ -42,7 +44,8 @@ First review
        0 when both have none; with both copies waiting, the engine whose
        copy the unload reads first.
      - ``dieskew`` (dies at 20 and 4 iterations), ``diemix``,
-       ``copyorder`` (both copies waiting, in either queue order)
+       ``copyorder`` (both copies waiting, in either queue order),
+       ``copysweep`` (a copy queued at the edge before the dispatch)
    * - DR-3
      - Neighbours' dividers are not told our phase, so an upstream beat
        can be due 211 ps before it leaves.

@@ -88,9 +88,10 @@ Dispatch
   is the free engine whose copy the unload reads first: the copy with
   more slices read, on equal counts the one already taken from the
   completion queue, and of two queued copies the one at the head.
-  ``u_bufctl`` takes ``ul_pending`` and ``ul_read`` from ``u_unload`` for
-  this choice, and pulses ``start`` with the buffer number and the
-  threshold.
+  ``u_bufctl`` takes ``ul_pending`` and ``ul_read`` from ``u_unload`` and
+  makes this choice from their values and the completion queue in the
+  dispatch cycle itself, so that a copy queued at the edge before counts.
+  It pulses ``start`` with the buffer number and the threshold.
 
 Buffer ports
   A buffer has one port. In its write slot the port belongs to ``u_rx``;
