@@ -79,13 +79,19 @@ set clock_pad_cell BUFx4_ASAP7_75t_L
 set clock_crossing_cell BUFx6f_ASAP7_75t_L
 set eco_rounds 3
 set eco_tolerance 3.0
-set clock_core_total 660
+# The trim aims each partition's flat core mean here on the route stage's
+# reading, but the final flat means of the four came out 653.0 to 665.7 ps
+# at 660 (their divided means 88.7 ps later, 740 at least, so 651.3 is the
+# lowest core mean that passes), and sign-off's extraction reads the
+# partition 2 ps under the flow's. 665 is the middle of what passes.
+set clock_core_total 665
 set clock_top_core_total 672          ;# flat mean of the top's core tree; the flat reading runs 4 ps over sign-off's
 # The top's divided crossing flops are the early edge of its div2 window,
-# some 25 ps under its mean, and must lie within 80 ps of the core crossing
-# flops, so the top's div2 mean is held 12 ps under the plan's 765 ps (the
-# window allows 740 to 790).
-set clock_divided_total 753
+# 15 to 25 ps under its mean, and must lie within 80 ps of the core crossing
+# flops, so the top's div2 mean is held 15 ps under the plan's 765 ps (the
+# window allows 740 to 790): at 753 the spread read 79.9 ps on the flow's
+# extraction of the top.
+set clock_divided_total 750
 set clock_trim_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_trunk_cell BUFx12_ASAP7_75t_SL           ;# with LVT the trunk to u_chan3 came out 19 ps late
 set clock_trunk_spacing 60
