@@ -109,9 +109,10 @@ Clocking
 ============================  ==========  ==================================
 Quantity                      Target      We aim at
 ============================  ==========  ==================================
-Core insertion from the pin   650 ps      660 ps (672 ps at the top)
+Core insertion from the pin   650 ps      665 ps in a partition (672 ps
+                                          at the top)
 Divided insertion             765 ps      765 ps, mean of each tree
-                                          (753 ps at the top)
+                                          (750 ps at the top)
 Skew in a partition           60 ps       about 45 ps
 Skew across levels            120 ps      about 70 ps (core)
 Spread at crossing flops      80 ps       about 75 ps
@@ -140,9 +141,9 @@ registers at either end of any core-to-divided or divided-to-core path
   tree as a whole sits at the late edge (672 ps), its leaves under the
   core mean are padded to it (a crossing lag of 0), and the divided flops
   that are not crossing flops are moved 70 ps late instead. The divided
-  crossing flops then sit about 25 ps under the div2 mean, at the early
-  edge of the divided window, so the top's div2 mean is held at 753 ps,
-  12 ps under the plan's 765 ps, to bring them within 80 ps of the core
+  crossing flops then sit 15 to 25 ps under the div2 mean, at the early
+  edge of the divided window, so the top's div2 mean is held at 750 ps,
+  15 ps under the plan's 765 ps, to bring them within 80 ps of the core
   crossing flops.
 
 Distribution
@@ -180,16 +181,18 @@ this order:
    top the trim after routing pads it towards 672 ps where it comes
    early.
 #. The count's clock is delayed until the latest divided tree reaches its
-   target (*C* + 86 ps in a partition, the trim's 753 ps mean at the
+   target (*C* + 86 ps in a partition, the trim's 750 ps mean at the
    top). Keeping the count as late as the
    trees allow shortens both the setup into it and the hold from it to
    its readers. The other divided trees are padded after their muxes.
 #. The crossing flops are moved a leaf at a time (see above).
 #. The partition pins are padded near the pin to 668 ps - *C*, with *C*
-   read from the routed partition's own report. The trim reads the
-   partitions on the flow's extraction, which put their core means 6 to
-   10 ps under sign-off's and their divided means under the window's
-   740 ps at a target of 660 ps, so the target sits 8 ps above the plan.
+   read from the routed partition's own report. The trim after routing
+   then aims each partition's flat core mean at 665 ps. A partition's
+   divided means sit 88.7 ps above its core mean, so the core mean must
+   lie between 651.3 and 675 ps, and after the trim the four partitions'
+   means scatter by 12 to 15 ps though each pin is trimmed to within 1 ps
+   of its own goal; 665 ps is the middle of that range.
 #. Each scan leg is delayed until, in shift mode, its divided tree would
    land at the core mean, as the functional leg lands it at the divided
    mean.

@@ -60,3 +60,8 @@ dispatch_0a268ea,nrb_top,route,25117,15.5,0.0,3.9,,,3437.9,62.49,0.64,27_dispatc
 flat_0a268ea,nrb_top,route,,6.6,,6.9,,,,,,27_dispatch_and_command_lane_hold.rst
 rebuild_0a268ea,nrb_top,route,27640,7.4,0.0,13.3,,,3608.1,62.59,2.13,28_copy_order_and_top_signoff.rst
 slvt_tree_3c36028,nrb_top,route,24168,17.0,0.0,5.2,,,3350.9,62.43,2.23,28_copy_order_and_top_signoff.rst
+copy_order_005320b,nrb_chan,route,77279,2.0,0.0,13.8,,,10734.4,61.97,30.00,29_copy_order_current_cycle.rst
+trim_660_005320b,nrb_top,route,24582,12.2,0.0,6.4,,,3364.0,62.44,2.17,29_copy_order_current_cycle.rst
+trim_665_div2_753,nrb_top,route,24591,12.2,0.0,6.1,,,,,,29_copy_order_current_cycle.rst
+trim_665_b621968,nrb_top,route,24574,12.6,0.0,5.4,,,3364.5,62.44,2.21,29_copy_order_current_cycle.rst
+flat_b621968,nrb_top,route,,7.0,,8.1,,,,,,29_copy_order_current_cycle.rst
