@@ -190,11 +190,27 @@ checks with 0 failed, ``check_route`` 0 findings at both levels, ``make
 early`` passed at both levels, and ``make handoff`` found no findings in
 either level's views.
 
+Other runs
+----------
+
+``make ci`` on a clean clone of commit 9dd7926 with an empty home and an
+empty build area passed in 86 min 50 s (model tests, both levels' bench,
+mutant and coverage checks, the flow at 3 threads, the floorplan, route,
+early and equivalence checks), with the run below beside it.
+
+``signoff run signoff/nrb_chan.toml -j 4 --release`` on the partition of
+005320b was started beside that CI run and stopped unfinished after
+8,032 s, so that no run was left at the end of the session. Its lock,
+placement, size, grid, design, structure, crossings, LVS, equivalence,
+macros, parasitics, electrical, slack and corners checks had passed; the bench, mutants,
+coverage, gate simulation, power, IR, DRC and routing checks had not
+reported, and the run gives no verdict.
+
 What was not run or not met
 ---------------------------
 
-* No clean ``make signoff`` from a clean clone, and no release run at
-  either level, for these layouts.
+* No clean ``make signoff`` from a clean clone, and no complete release
+  run at either level, for these layouts.
 * The cause of the 12 to 15 ps scatter of the partitions' flat core means
   after the top's trim was not found; the target sits in the middle of
   the window instead.
